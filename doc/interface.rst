@@ -43,9 +43,9 @@ tx_*                out   46     core_clk  the rx fields above, 14 cycles later
 tx_decision         out   16     core_clk  decision, on the SOP word only
 xtrig_in            in    2      core_clk  cross-trigger pulses from the other copy
 xtrig_out           out   2      core_clk  cross-trigger pulses to the other copy
-core_clk            in    1              75 MHz core clock
+core_clk            in    1      --        75 MHz core clock
 core_rst_n          in    1      async     core domain reset, low active
-hclk                in    1              50 MHz fabric clock
+hclk                in    1      --        50 MHz fabric clock
 hresetn             in    1      hclk      AHB reset, low active, released on hclk
 ahb_hsel            in    1      hclk      AHB-Lite slave select
 ahb_haddr           in    16     hclk      byte address
@@ -84,8 +84,9 @@ lane 0, each dword therefore equals a stream word.
 -----------
 
 Every word, valid or not, appears on the east port exactly 14 core_clk cycles
-after it is on the west port. If a field is sampled on the west pins at rising
-edge n, it is driven on the corresponding ``tx_`` pin after edge n + 14. All
+after it is on the west port. A word driven on the west pins after rising edge
+n is taken by the input register at edge n + 1 and is driven on the east pins
+after edge n + 14. All
 46 stream bits pass unchanged. ``tx_decision`` is zero on every word except one
 with ``tx_valid`` and ``tx_sop`` both set.
 
@@ -120,7 +121,9 @@ present flag for each of these 20 bytes. It is sampled from the packet's bytes
 that are on the west pins in the SOP word's cycle and the seven cycles after
 it. A byte that has not arrived by then, or that lies beyond the packet's end,
 is absent and reads as zero. The window is incomplete when fewer than 20 bytes
-are present and the packet has not ended by the last of those eight cycles.
+are present and the packet has not ended within those eight cycles. An EOP, or
+a next SOP, in the eighth cycle counts as an end. Descriptor byte 0 is always
+present in a taken packet.
 
 4. Comparators
 ==============
@@ -229,8 +232,8 @@ before it left it.
 
 A timer is cleared and stopped when the block is armed. A fired rule with
 TIMER_GO clears the selected timer and starts it at that packet's decision
-edge t. A running timer adds 1 at every core_clk edge while the block is
-armed, saturating at 0xFFFF_FFFF, and holds its value while disarmed. An
+edge t. A running timer adds 1 at every core_clk edge at which the block was
+armed just before the edge, saturating at 0xFFFF_FFFF, and holds its value while disarmed. An
 evaluation whose decision edge e satisfies e - t >= TIMER_LIMIT + 2 sees the
 timer expired. A stopped timer is never expired.
 
@@ -241,8 +244,8 @@ timer expired. A stopped timer is never expired.
 ``tx_sop`` word of the packet whose fired rule had XTRIG bit j set.
 
 A pulse on ``xtrig_in[j]`` while armed sets latch j, and latch j stays set
-until the next evaluation has used it. If the pin is high in the cycle before
-edge n, the latch is set at edge n + 1, and it is read by evaluations whose
+until the next evaluation has used it. If the pin is driven high after edge
+n - 1, the port register takes it at edge n, the latch is set at edge n + 1, and it is read by evaluations whose
 decision edge is n + 2 or later. Each evaluation clears both latches at its
 decision edge, except that a latch set at that same edge stays set. Arming
 clears both latches, and a pulse whose latch edge is the arming edge is lost.
@@ -261,7 +264,8 @@ disarms at the edge that performs the write and keeps the state, counters and
 timers for reading.
 
 A taken packet passes its address, event and decision stages at edges
-n + 11, n + 12 and n + 13, where edge n samples its SOP word on the west pins.
+n + 11, n + 12 and n + 13, where its SOP word is driven on the west pins after
+edge n.
 It is evaluated when the arming edge comes before its address edge and the
 disarming edge, if any, comes after its decision edge. Every other packet,
 including one between those stages when arming or disarming happens, gets the
@@ -288,8 +292,10 @@ Bits   Field        Value
 15:14  reserved     0
 ====== ============ ================================================================
 
-The default decision has KEEP from CTRL.DEFAULT_KEEP as held at the
-packet's decision edge, SPACING and INCOMPLETE as above, and every other bit 0.
+The default decision has KEEP from CTRL.DEFAULT_KEEP as held just before
+the packet's decision edge, SPACING and INCOMPLETE as above, and every other
+bit 0. For an evaluated packet with no rule fired, STATE is the unchanged
+current state.
 
 6. Registers
 ============
@@ -318,30 +324,25 @@ unmapped addresses read 0.
 The register map is listed below. Addresses are byte addresses, and cfg marks
 configuration words, which have no reset and are undefined after power-up.
 
-=============== ================= ==== =========================================
-Address         Register          Type Contents
-=============== ================= ==== =========================================
-0x0000          ID                RO   0x5452_4947
-0x0004          REVISION          RO   [7:0] 0x0A for rev A, [15:8] number of
-                                       masked comparators, [23:16] 12
-0x0008          CTRL              RW   [0] ARM, [1] DEFAULT_KEEP; reset 0x2
-0x0010          STATUS            RO   [3:0] STATE, [4] ARMED, [5] TRIGGERED,
-                                       [7:6] cross-trigger latches
-0x0020 + 4k     COUNTER k         RO   counter k, k = 0 to 3
-0x0030 + 4j     TIMER j           RO   timer j, j = 0 and 1
-0x0040 + 4k     COUNTER_LIMIT k   cfg  32-bit limit
-0x0050 + 4j     TIMER_LIMIT j     cfg  32-bit limit
-0x0060 + 4t     TYPE_MATCH t      cfg  [7:0] VALUE, [15:8] MASK, t = 0 to 2
-0x006C          PROTO_MATCH       cfg  [3:0] one bit for each ``rx_proto``
-0x0100 + 16s    RULE s, r         cfg  rule r of state s at + 4r (5.2)
-0x0200 + 16r    RANGE r           cfg  +0 LOW, +4 HIGH, +8 SELECT [2:0],
-                                       r = 0 to 11
-0x0400 + 64m    MASK_CMP m        cfg  +4d VALUE dword d, +16+4d MASK dword d,
-                                       m = 0 to 15, d = 0 to 3
-0x0800 to 0x08FC reserved         --   held for rev B, reads 0, writes ignored
-0x1000 + 4096g  SRAM g            cfg  +4a entry a in [7:0], a = 0 to 1023,
-                                       g = 0 to 5; other bits read 0
-=============== ================= ==== =========================================
+=================== =============== ==== =====================================================================
+Address             Register        Type Contents
+=================== =============== ==== =====================================================================
+0x0000              ID              RO   0x5452_4947
+0x0004              REVISION        RO   [7:0] 0x0A for rev A, [15:8] number of masked comparators, [23:16] 12
+0x0008              CTRL            RW   [0] ARM, [1] DEFAULT_KEEP, reset value 0x2
+0x0010              STATUS          RO   [3:0] STATE, [4] ARMED, [5] TRIGGERED, [7:6] cross-trigger latches
+0x0020 + 4k         COUNTER k       RO   counter k, k = 0 to 3
+0x0030 + 4j         TIMER j         RO   timer j, j = 0 and 1
+0x0040 + 4k         COUNTER_LIMIT k cfg  32-bit limit
+0x0050 + 4j         TIMER_LIMIT j   cfg  32-bit limit
+0x0060 + 4t         TYPE_MATCH t    cfg  [7:0] VALUE, [15:8] MASK, t = 0 to 2
+0x006C              PROTO_MATCH     cfg  [3:0] one bit for each rx_proto value
+0x0100 + 16s + 4r   RULE s, r       cfg  rule r of state s (5.2)
+0x0200 + 16r        RANGE r         cfg  +0 LOW, +4 HIGH, +8 SELECT [2:0], r = 0 to 11
+0x0400 + 64m        MASK_CMP m      cfg  +4d VALUE dword d, +16+4d MASK dword d, m = 0 to 15, d = 0 to 3
+0x0800 to 0x08FC    reserved        --   held for rev B, reads 0, writes ignored
+0x1000 + 4096g + 4a SRAM g entry a  cfg  [7:0] entry a, a = 0 to 1023, g = 0 to 5
+=================== =============== ==== =====================================================================
 
 Bits that a register does not define read 0. A configuration word reads back
 the value written.
@@ -355,7 +356,8 @@ the value written.
 ``core_rst_n`` is asserted asynchronously and must stay low for at least
 160 ns, which is 12 core_clk and 8 hclk cycles, with both clocks running. If it
 rises before edge r, the core registers leave reset at edge r + 1, and the
-first word taken from the west pins is the one sampled at edge r + 2. During
+input register first takes a word at edge r + 2 (the word driven after edge
+r + 1). During
 the reset the east outputs and ``xtrig_out`` are 0, and they stay 0 until that
 first word arrives 14 cycles later. The reset disarms the block and clears the
 state, counters, timers, latches and status. Configuration words and SRAM
@@ -385,22 +387,17 @@ part. The resets may be asserted together or apart, in any order.
 The cases below are the ones where two requests meet on one resource, with
 the outcome of each.
 
-====================================== ==============================================
-Case                                   Outcome
-====================================== ==============================================
-read of COUNTER, TIMER or STATUS while  the value held at one core edge, either
-the sequencer updates it                before or after the update (free)
-configuration write while armed         ERROR, no effect
-CTRL write while a packet is between    the packet is evaluated only as 5.7 allows
-address and decision stages
-SRAM write and lookup on one word       cannot happen, because SRAM writes need the
-                                        block disarmed and no lookup is made then
-SRAM read-back and lookup on one word   both return the stored entry
-configuration write while disarmed and  the comparators may use old or new values for
-a packet in flight                      that packet (free); the decision is default
-CTRL.DEFAULT_KEEP write and a packet  the value held at the packet's decision edge
-cross-trigger pulse at an evaluation's  the latch stays set for the next evaluation
-decision edge
-core reset during a transfer            7.3
-AHB reset during a transfer             7.3
-====================================== ==============================================
+==================================================================== =====================================================================================
+Case                                                                 Outcome
+==================================================================== =====================================================================================
+read of COUNTER, TIMER or STATUS while the sequencer updates it      the value held at one core edge, before or after the update (free)
+configuration write while armed                                      ERROR, no effect
+CTRL write while a packet is between its address and decision stages the packet is evaluated only as 5.7 allows
+SRAM write and lookup on one word                                    cannot happen, because SRAM writes need the block disarmed and no lookup is made then
+SRAM read-back and lookup on one word                                both return the stored entry
+configuration write while disarmed and a packet in flight            the comparators may use old or new values (free), and the decision is the default one
+CTRL.DEFAULT_KEEP write and a packet                                 the value held just before the packet's decision edge
+cross-trigger pulse at an evaluation's decision edge                 the latch stays set for the next evaluation
+core reset during a transfer                                         7.3
+AHB reset during a transfer                                          7.3
+==================================================================== =====================================================================================

@@ -1,0 +1,101 @@
+.. ==============================================================================
+.. design_review.rst    Design review findings, fixes and their tests
+.. ==============================================================================
+
+=========================
+Sabang-TRIG design review
+=========================
+
+Every fault found in the plan's two reviews (R1 to R11, then S1 to S6) and while
+the specification was written (O1) is listed below, with its fix, now in the
+Sabang-TRIG specification or the interface specification, and the test or run
+that covers it.
+
+=== ============================================== ======== ============================================== ====================================
+Id  Failing case                                   Severity Fix                                            Covered by
+=== ============================================== ======== ============================================== ====================================
+R1  With the window taken at stage 7, a packet     serious  Window sampled at stage 9 from the buffer      header run (idle cycles inside the
+    with its SOP in lane 1, 2 or 3 lost part of             merged with I, up to two idle cycles before    header, every SOP lane)
+    header dword 3 after a single idle cycle among          the word with byte 19, incomplete-window bit
+    its first six words, and a USB 2.0 high-speed           (specification 3.3).
+    stream never filled the window.
+R2  Arming while a packet was between its address  serious  No lookup while disarmed. The arming edge sets arming run (arm and disarm written
+    and decision stages evaluated it with state             state 0 and clears counters and timers, and    at each stage of a packet in flight)
+    0's rules on events read for the old state,             only a packet looked up after it is evaluated
+    and a counter flag registered before the clear          (specification 5.2).
+    fired a trigger.
+R3  With hresetn released through two more flops,  serious  The AHB front end uses hresetn directly, as    resets run (transfer in the first
+    the AHB front end stayed in reset while the             released by the fabric (specification 6.3).    hclk cycle after hresetn rises)
+    master started its first transfers, which
+    completed with OKAY and were lost.
+R4  A reset on one side of the bridge cleared the  serious  Payload and read-data registers have no reset, resets run (each reset in each cycle
+    payload while the other side sampled it, so             each reset clears only its own flag, and a     of a read and a write transfer)
+    the core performed a write of mixed address             transfer in flight is performed whole or not
+    and data bits.                                          at all (specification 6.3, interface
+                                                            specification 7.3).
+R5  The comparator band, 350 um wide, held about   serious  Each band sized from its own cell area to at   placement run: per-band utilization
+    57% of the cells and reached 70% at rev A and           most 60% at rev B (specification 7.2).         script and congestion map
+    77% at rev B.
+R6  The half-cycle SRAM read had no slow-corner    serious  V registers at the read pins, every read       sign-off timing report of the A to V
+    margin. The Liberty is typical only, and a              figure marked as an estimate, and the          paths, and the slow-corner read
+    related macro's files slow its read about 13            slow-corner read from the SPICE netlist to be  estimate, not yet made
+    times at 100 C.                                         recorded against the margin (specification
+                                                            4.2). The useful skew first chosen here was
+                                                            withdrawn (S1).
+R7  The stage map ended the buffer writes at stage minor    Words numbered from the SOP word, and X loaded header run (every SOP lane without
+    6 while byte 19 of a packet starting in lane 1          from the buffer merged with I (specification   idle cycles)
+    to 3 was still in I, so 1 to 3 header bytes             3.1).
+    were lost.
+R8  In shift mode the hclk to core_clk paths are   minor    hclk tree balanced to core_clk's insertion     shift-mode timing run
+    single-cycle paths, and the short hclk tree             delay, and both clocks timed together in shift
+    against the long core_clk tree gave hold                (specification 6.5, 9).
+    misses of several hundred ps.
+R9  The loop wires were 1,000 to 1,360 um rather   minor    Loop wires budgeted at their length, 10 um     floorplan check script
+    than 900, the bands and columns summed to more          halos inside the band widths, column B turned
+    than the core, a default halo of 40 um would            MY and R180 (specification 7.3, 10).
+    have closed the channels, and column B's port
+    0 faced the densest band.
+R10 The only supply pins were met5 strap ends on   minor    Strap ends on all four edges, and the drop     drop analysis fed at north and south
+    the west and east edges, where the decoder and          analysis fed only at the north and south ends  strap ends
+    the capture writer abut.                                (specification 8).
+R11 Counting a 4 ns insertion delay into the       minor    Port budgets count from the mean clock arrival sign-off timing report of the port
+    cross-trigger output budget left 0.15 ns.               at the port registers, and the timing table    paths
+                                                            lists the port paths (specification 10). No
+                                                            limit changed.
+S1  An SRAM clocked 1.5 ns early makes its read    serious  No useful skew. V and the port 0 read          clock-skew report between each SRAM
+    data unknown 1 ns after its next rising edge,           registers are clocked no later than their      clock pin and its V registers at
+    0.5 ns before V samples it, while timing                SRAM, and the read must fit in the low phase   both corners, to come with the clock
+    analysis counts the skew as slack.                      (specification 4.2, 9).                        tree, and sign-off timing report of
+                                                                                                           the A to V paths
+S2  The core reset reached the AHB response and    serious  The hclk side sees the core reset through two  resets run (each reset alone and
+    state flops asynchronously, so a reset edge             flops on both edges and ends transfers with    together, at the minimum length, in
+    inside their setup window could corrupt                 ERROR meanwhile. The core side needs no view   each cycle of a transfer)
+    ahb_hreadyout or ahb_hresp in the middle of a           of hresetn (specification 6.3).
+    transfer.
+S3  A core reset asserted asynchronously on the    serious  Those flops take a synchronous reset           resets run (configuration words and
+    flops that drive SRAM pins and clock-gate               synchronized on both edges, and the rest of    SRAM contents read back after each
+    enables changed them inside their sampling              the core keeps the asynchronous one. Both are  reset)
+    window, which could corrupt SRAM words and              bypassed in scan_mode (specification 6.3).
+    clock a configuration word.
+S4  At 1,073 um height and the plan's band widths, serious  Core height 1,014.56 um, width from the        placement run: per-band utilization
+    the comparator band reached 66% at rev B and            measured area at 42%, and the added 125 um     script and congestion map, and
+    the sequencer band 69% at rev A, and the west           given to the comparator and sequencer bands    floorplan check script
+    and east bands could not give the 75 um                 (specification 7.1, 7.2).
+    needed.
+S5  A cross-trigger pulse that arrived while no    serious  Each pulse is latched while armed until the    sequencer run
+    packet was at its decision stage was never              next evaluation uses it. A pulse at an
+    seen by a rule and was lost.                            evaluation's clearing edge stays latched, and
+                                                            arming clears the latches (specification 5.1,
+                                                            interface specification 5.6).
+S6  With a present bit for each dword and absent   serious  A present bit for each of the 20 bytes. A      malformed run (short packets, early
+    bytes read as zero, a masked comparator                 masked comparator misses if a byte under its   EOP) and header run
+    matched zero values on header bytes of a short          mask is absent, and a range comparator misses
+    packet that never arrived.                              unless its dword is fully present
+                                                            (specification 3.3, interface specification
+                                                            4.1).
+O1  With two window buffers and SOPs in cycles 0,  serious  Three window buffers used in turn by taken     workload run (SOPs every three
+    3 and 6, the third packet writes its                    SOPs. A buffer is next used by the third taken cycles in every lane) and header run
+    descriptor into the first packet's buffer at            SOP after its own, which writes first at edge
+    edge 8, one edge before that window is sampled          11 or later (specification 3.3).
+    at edge 9.
+=== ============================================== ======== ============================================== ====================================
