@@ -1,0 +1,37 @@
+# ==============================================================================
+# trig.mk    Commands of the synthesis and layout tools
+# ==============================================================================
+
+SYNTHESIS    = gatesyn
+LAYOUT_TOOL  = /usr/local/bin/laypnr
+SYNTH_SCRIPT = tools/synth.tcl
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+define run_synthesis
+	env RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SYNTH_NETLIST=$@ \
+	    SLOW_LIB=$(firstword $(SLOW_LIB_FILES)) SRAM_LIB=$(VIEWS_DIR)/$(SRAM).lib \
+	    TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(VIEWS_DIR)/$(SRAM).lef \
+	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  $(SYNTHESIS) --run-record $(LOG_DIR)/synth.json $(SYNTH_SCRIPT) > $(LOG_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(LOG_DIR)/synth.log
+endef
+
+# Cells that the platform bars from layout are barred in synthesis too.
+SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The stock flow runs each stage in the layout tool. Stages are started through
+# their do- targets, since the project's own rules decide what is out of date.
+run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+             OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES)
+
+# One script in a session of its own, on the layout tool's database.
+run_layout_script = $(LAYOUT_TOOL) -no_init -threads $(NUM_CORES) -exit $(1)
