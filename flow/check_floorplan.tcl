@@ -1,0 +1,381 @@
+# ==============================================================================
+# check_floorplan.tcl    Placed layout held to floorplan and scan targets
+# ==============================================================================
+
+# Exits 1 if the layout (a database or a DEF, in LAYOUT) or a flow setting
+# misses a target.
+
+set layout $::env(LAYOUT)
+if {[file extension $layout] eq ".def"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+  read_def $layout
+} else {
+  read_db $layout
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set misses 0
+
+proc result {ok item text} {
+  upvar misses misses
+  puts [format "%-4s %-24s %s" [expr {$ok ? "pass" : "FAIL"}] $item $text]
+  if {!$ok} { incr misses }
+}
+
+proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
+
+# ------------------------------------------------------------------------------
+# Flow settings
+# ------------------------------------------------------------------------------
+
+set settings {
+  MIN_ROUTING_LAYER      met1
+  MAX_ROUTING_LAYER      met5
+  MACRO_PLACE_HALO       {10 10}
+  CORNERS                {slow fast}
+  OUTLINE_UTILIZATION    42
+  BAND_UTILIZATION       60
+  REVB_GROWTH            8
+  SCAN_CHAINS            4
+  GPL_TIMING_DRIVEN      1
+  GPL_ROUTABILITY_DRIVEN 0
+}
+foreach {name target} $settings {
+  set value [expr {[info exists ::env($name)] ? $::env($name) : "unset"}]
+  result [expr {[join $value] eq [join $target]}] $name "setting '$value', target '$target'"
+}
+result [expr {$::env(EDGE_CHANNEL) >= 30 && $::env(CENTRE_CHANNEL) >= 60}] channels \
+  "settings $::env(EDGE_CHANNEL) um at the core edge and $::env(CENTRE_CHANNEL) um between SRAMs, targets 30 and 60"
+
+# ------------------------------------------------------------------------------
+# SRAM columns
+# ------------------------------------------------------------------------------
+
+set orient_target {0 R0 1 MX 2 MY 3 R180 4 MY 5 R180}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend srams $inst }
+}
+result [expr {[llength $srams] == 6}] sram_count "[llength $srams] SRAMs, target 6"
+
+set halo [expr {int(round(10.0 * $dbu))}]
+set column_of {}
+set boxes {}
+foreach inst $srams {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {![regexp {.*\[(\d+)\\?\]} $name -> group]} {
+    result 0 sram_group "$name has no group index"
+    continue
+  }
+  set orient [$inst getOrient]
+  result [expr {$orient eq [dict get $orient_target $group]}] sram_orient \
+    "group $group $orient, target [dict get $orient_target $group]"
+  result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] sram_status \
+    "group $group [$inst getPlacementStatus]"
+
+  # column g/2, south for even g
+  dict set column_of $group [list [$box xMin] [$box yMin] [$box yMax]]
+  set top [um [$box yMax]]
+  set offset [expr {fmod($top, 6.9)}]
+  result [expr {abs($offset - 0.8) <= 0.1}] sram_top_edge \
+    [format "group %d top edge %.2f um, %.2f above a multiple of 6.9 (target 0.8)" $group $top $offset]
+}
+
+if {[dict size $column_of] == 6} {
+  for {set column 0} {$column < 3} {incr column} {
+    lassign [dict get $column_of [expr {2 * $column}]] south_x south_bottom south_top
+    lassign [dict get $column_of [expr {2 * $column + 1}]] north_x north_bottom north_top
+    result [expr {$south_x == $north_x && $south_top < $north_bottom}] sram_column \
+      "column $column holds groups [expr {2 * $column}] (south) and [expr {2 * $column + 1}] (north)"
+    set gap [um [expr {$north_bottom - $south_top}]]
+    set below [um [expr {$south_bottom - [$core yMin]}]]
+    set above [um [expr {[$core yMax] - $north_top}]]
+    result [expr {$gap >= 60 && $below >= 30 && $above >= 30}] sram_channels \
+      [format "column %d: %.1f um between, %.1f below, %.1f above (targets 60, 30, 30)" $column $gap $below $above]
+  }
+  set order [lsort -integer [list [lindex [dict get $column_of 0] 0] [lindex [dict get $column_of 2] 0] [lindex [dict get $column_of 4] 0]]]
+  result [expr {$order eq [list [lindex [dict get $column_of 0] 0] [lindex [dict get $column_of 2] 0] [lindex [dict get $column_of 4] 0]]}] \
+    sram_column_order "columns A, B, C hold groups 0-1, 2-3, 4-5 west to east"
+}
+
+# ------------------------------------------------------------------------------
+# Halos and channel blockages
+# ------------------------------------------------------------------------------
+
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach sram $boxes {
+    lassign $sram x1 y1 x2 y2
+    if {[$box xMax] > $x1 - $halo && [$box xMin] < $x2 + $halo && [$box yMax] > $y1 - $halo && [$box yMin] < $y2 + $halo} {
+      incr intruders
+    }
+  }
+}
+result [expr {$intruders == 0}] halos "$intruders cells within 10 um of an SRAM"
+
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach sram $boxes {
+    lassign $sram x1 y1 x2 y2
+    if {[$box yMin] >= $y2 && [$box xMin] < $x2 + $halo && [$box xMax] > $x1 - $halo} { incr soft; break }
+  }
+}
+result [expr {$soft >= 6}] channel_mouths "$soft soft blockages over channel mouths, target 6"
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+# Cell area counts taps and buffers and leaves out fill and decap. The free
+# area of a band is the area of its rows.
+set edges [lsort -integer [lmap sram $boxes { lindex $sram 0 }]]
+set edges [lsort -integer -unique $edges]
+set sram_width [expr {[lindex [lindex $boxes 0] 2] - [lindex [lindex $boxes 0] 0]}]
+set bands [list \
+  west       [$core xMin] [lindex $edges 0] \
+  comparator [expr {[lindex $edges 0] + $sram_width}] [lindex $edges 1] \
+  sequencer  [expr {[lindex $edges 1] + $sram_width}] [lindex $edges 2] \
+  east       [expr {[lindex $edges 2] + $sram_width}] [$core xMax]]
+
+proc band_at {x bands} {
+  foreach {band left right} $bands {
+    if {$x >= $left && $x < $right} { return $band }
+  }
+  return channel
+}
+
+foreach band {west comparator sequencer east channel} {
+  dict set cell_area $band 0.0
+  dict set row_area $band 0.0
+}
+set total_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER}} continue
+  if {[string match *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set box  [$inst getBBox]
+  set band [band_at [expr {([$box xMin] + [$box xMax]) / 2}] $bands]
+  dict set cell_area $band [expr {[dict get $cell_area $band] + $area}]
+  set total_cells [expr {$total_cells + $area}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {band left right} $bands {
+    set overlap [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+    if {$overlap > 0} {
+      dict set row_area $band [expr {[dict get $row_area $band] + [um $overlap] * [um [$box dy]]}]
+    }
+  }
+}
+
+set sram_area [expr {[llength $boxes] * [um $sram_width] * [um [expr {[lindex [lindex $boxes 0] 3] - [lindex [lindex $boxes 0] 1]}]]}]
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $sram_area}]
+# The outline is sized for 42% once the clock tree and repair are in, so the
+# placed layout may lie a few points below that, never above 43%.
+set utilization [expr {100.0 * $total_cells / $free_area}]
+result [expr {$utilization <= 43.0 && $utilization >= 36.0}] utilization \
+  [format "%.1f%% of the core less the SRAMs (%.0f of %.0f um2), target 42 at the outline" \
+    $utilization $total_cells $free_area]
+
+foreach band {west comparator sequencer east} {
+  set share [expr {100.0 * [dict get $cell_area $band] / [dict get $row_area $band]}]
+  set revb  [expr {1.08 * $share}]
+  result [expr {$revb <= 60.0}] "band_$band" \
+    [format "%.1f%% of its rows, %.1f%% at rev B, limit 60 (%.0f um2 cells)" $share $revb [dict get $cell_area $band]]
+}
+puts [format "     %-24s %.0f um2 of cells in the column channels" channels [dict get $cell_area channel]]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+lassign [lrange $bands 7 8] sequencer_left sequencer_right
+set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+proc pin_side {bterm die} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+set pin_rules {
+  rx_*       west  centre
+  tx_*       east  centre
+  ahb_*      north sequencer
+  hclk       north sequencer
+  hresetn    north sequencer
+  core_clk   south middle
+  core_rst_n south sequencer
+  xtrig_*    south sequencer
+  scan_*     south sequencer
+}
+foreach {pattern side span} $pin_rules {
+  set wrong 0
+  set count 0
+  set positions {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
+    incr count
+    if {![llength [$bterm getBPins]]} { incr wrong; continue }
+    if {[pin_side $bterm $die] ne $side} { incr wrong }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend positions [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+  }
+  if {!$count} {
+    result 0 "pins $pattern" "no port matches"
+    continue
+  }
+  set low  [tcl::mathfunc::min {*}$positions]
+  set high [tcl::mathfunc::max {*}$positions]
+  switch $span {
+    centre    { set placed [expr {abs(($low + $high) / 2 - $die_middle_y) <= 20 * $dbu}] }
+    middle    { set placed [expr {abs(($low + $high) / 2 - $die_middle_x) <= 20 * $dbu}] }
+    sequencer { set placed [expr {$low >= $sequencer_left && $high <= $sequencer_right}] }
+  }
+  result [expr {!$wrong && $placed}] "pins $pattern" "$count on the $side edge, $span: [expr {$placed ? "yes" : "no"}], $wrong off side"
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set layers {li1 met1 met2 met3 met4 met5}
+set high_layers 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] ni $layers} { incr high_layers }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $layers} { incr high_layers }
+    }
+  }
+}
+result [expr {$high_layers == 0}] layers "$high_layers supply shapes or pins above met5"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# From each scan input the chain is followed through buffers and inverter
+# pairs to the next scan data pin, or to the lockup latch, until it reaches a
+# scan output. A stage reached through an odd number of inverters counts as a
+# break, since the chain would invert there.
+proc next_stage {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
+    if {$current in $seen} continue
+    lappend seen $current
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      set cell [[$inst getMaster] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $cell])} {
+        lappend found [list inst $inst $inverted]
+      } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $cell]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $inverted] }
+      } elseif {[regexp {__(inv|clkinv)} $cell]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] [expr {!$inverted}]] }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+}
+
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    result 0 "chain $chain" "scan_in\[$chain\] is not connected"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set end ""
+  set lockup_seen 0
+  set broken ""
+  while {1} {
+    set next [next_stage $net]
+    if {[llength $next] != 1} {
+      set broken "[llength $next] successors after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $next 0] kind target inverted
+    if {$inverted} {
+      set broken "inverted after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    if {$kind eq "port"} { set end $target; break }
+    if {[string match *dlxtn* [[$target getMaster] getName]]} { set lockup_seen 1 } else { incr length }
+    set last $target
+    set q [$target findITerm Q]
+    if {[$q getNet] eq "NULL"} { set broken "[$target getName] drives nothing"; break }
+    set net [$q getNet]
+    if {$length > $scan_flops} { set broken "loop"; break }
+  }
+  if {$broken ne ""} {
+    result 0 "chain $chain" $broken
+    continue
+  }
+  lappend lengths $length
+  incr chained $length
+  set tail [$last getName]
+  set first_stage [string match *stage1* $tail]
+  result [expr {$end eq "scan_out\[$chain\]" && !$first_stage}] "chain $chain" \
+    "$length flops from scan_in\[$chain\] to $end, ends on $tail"
+  if {$chain == 3} {
+    result $lockup_seen "chain 3 lockup" "lockup latch before the hclk flops: [expr {$lockup_seen ? "yes" : "no"}]"
+  }
+}
+result [expr {$chained == $scan_flops}] chain_cover "$chained of $scan_flops scan flops on the chains"
+if {[llength $lengths]} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  result [expr {[llength $lengths] == 4 && $spread <= 8}] chain_balance "lengths $lengths, spread $spread, limit 8"
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$misses} {
+  puts "FLOORPLAN CHECK FAIL: $misses misses"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
