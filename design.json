@@ -25,27 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "trig_tb",
-    "files": ["model/trig_model.sv", "tb/trig_tb.sv"],
-    "inc": ["tb", "model"],
-    "data": ["tests/cases"],
+    "files": [
+      "model/trig_model.sv",
+      "tb/trig_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=registers +seed=1",
+      "+test=arming +seed=1",
+      "+test=arming +seed=2",
+      "+test=header +seed=1",
+      "+test=malformed +seed=1",
+      "+test=sequencer +seed=1",
+      "+test=sequencer +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/trig_model.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/trig_func.sdc"]},
-  "goal": {"figure": "macro_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/trig_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "macro_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

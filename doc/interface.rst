@@ -224,8 +224,9 @@ Code      Operand
 ------------
 
 A counter changes only when a rule that names it fires, and when the block is
-armed, which clears it. An evaluation sees each counter as the evaluations
-before it left it.
+armed, which clears it. A rule's counter action is made at the edge after its
+decision edge, so a read may see the value from before it. An evaluation sees
+each counter as the evaluations before it left it.
 
 5.5 Timers
 ----------

@@ -67,7 +67,6 @@ module trig_sequencer
   logic [NUM_TIMERS-1:0]                  timer_start;
   logic [NUM_COUNTERS-1:0]                counter_clear_q;
   logic [NUM_COUNTERS-1:0]                counter_add_q;
-  logic [NUM_TIMERS-1:0]                  timer_start_q;
 
   logic [NUM_COUNTERS-1:0][31:0]          counter;
   logic [31:0]                            counter_limit [NUM_COUNTERS];
@@ -229,19 +228,17 @@ module trig_sequencer
     assign timer_start[j] = evaluate & |(rule_fire & start_by_rule[j]);
   end
 
-  // Counter and timer actions land one edge after the decision, so the late
-  // fire vector meets a few flops instead of the carry chains. The next
+  // Counter actions land one edge after the decision, so the late fire
+  // vector meets a few flops instead of the carry chains. The next
   // evaluation decides three edges later at the earliest, and a register read
   // may see either side of an update.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter_clear_q <= '0;
       counter_add_q   <= '0;
-      timer_start_q   <= '0;
     end else begin
       counter_clear_q <= counter_clear;
       counter_add_q   <= counter_add;
-      timer_start_q   <= timer_start;
     end
   end
 
@@ -268,16 +265,17 @@ module trig_sequencer
   // Timers
   // ----------------------------------------------------------------------------
 
-  // A timer started at decision edge t holds 1 after edge t + 1, as if it had
-  // been cleared at t. Its expired flag lags by one more edge, so the
-  // evaluations that see it expired decide at t + TIMER_LIMIT + 2 or later.
+  // A timer is cleared at its start's decision edge t, which puts the late
+  // fire vector on one gate ahead of the flops and keeps it off the carry
+  // chain. Its expired flag lags by one edge, so the evaluations that see it
+  // expired decide at t + TIMER_LIMIT + 2 or later.
   for (genvar j = 0; j < NUM_TIMERS; j++) begin : g_timer
     always_ff @(posedge clk) begin
       if (!rst_n || arm) begin
         timer[j]         <= '0;
         timer_running[j] <= 1'b0;
-      end else if (timer_start_q[j]) begin
-        timer[j]         <= 32'(armed);
+      end else if (timer_start[j]) begin
+        timer[j]         <= '0;
         timer_running[j] <= 1'b1;
       end else if (armed && timer_running[j] && !(&timer[j])) begin
         timer[j]         <= timer[j] + 32'd1;
