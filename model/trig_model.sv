@@ -262,6 +262,7 @@ package trig_model_pkg;
     int        arm_age                = 0;
     bit [3:0]  state                  = 0;
     bit [31:0] counter [NUM_COUNTERS] = '{default: 0};
+    // {pending, clear, increment} of the last fired rule, made at the edge after its decision
     bit [2:0]  count_action           = 0;
     bit [1:0]  count_sel              = 0;
     longint    timer [NUM_TIMERS]     = '{default: 0};
