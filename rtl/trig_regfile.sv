@@ -32,11 +32,7 @@ module trig_regfile
   logic                  in_window;
   logic                  refused;
   logic                  register_read;
-  logic                  read_merge;
   logic                  finish;
-  logic [31:0]           cmp_rdata_q;
-  logic [31:0]           seq_rdata_q;
-  logic [31:0]           local_rdata_q;
   logic [31:0]           local_rdata;
   logic [7:0]            entry_rdata;
 
@@ -86,34 +82,30 @@ module trig_regfile
   // Steps
   // ----------------------------------------------------------------------------
 
-  // A register read ends two edges after the request, a register write two,
-  // an SRAM write two and an SRAM read three, when port 0 data are
-  // registered. The read mux spans both main bands, so a register read takes
-  // one edge to select in each unit and one to merge.
+  // A register read ends one edge after the request, a register write two, an
+  // SRAM write two and an SRAM read three, when port 0 data are registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode      <= 1'b0;
       cfg_write   <= 1'b0;
       sram_select <= '0;
       sram_read   <= 1'b0;
-      read_merge  <= 1'b0;
       done        <= 1'b0;
     end else begin
       decode      <= request;
       cfg_write   <= decode & write_op & ~refused;
       sram_select <= (decode & ~refused) ? window_select : '0;
       sram_read   <= |sram_select & ~write_op;
-      read_merge  <= register_read;
       done        <= finish;
     end
   end
 
   // An SRAM write also pulses cfg_write, which no unit decodes in a window.
-  assign finish = (decode & refused) | read_merge | cfg_write | sram_read;
+  assign finish = (decode & refused) | register_read | cfg_write | sram_read;
 
   transfer_alone : assert property (
     @(posedge clk) disable iff (!rst_n)
-    request |-> !(decode || cfg_write || (|sram_select) || sram_read || read_merge || done)
+    request |-> !(decode || cfg_write || (|sram_select) || sram_read || done)
   ) else $error("register request while a transfer is in progress");
 
   // ----------------------------------------------------------------------------
@@ -130,19 +122,11 @@ module trig_regfile
   // No reset. The result changes only at the end of a transfer, before the
   // bridge raises its acknowledge, and holds while the host side samples it.
   always_ff @(posedge clk) begin
-    if (register_read) begin
-      cmp_rdata_q   <= cmp_rdata;
-      seq_rdata_q   <= seq_rdata;
-      local_rdata_q <= local_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (finish) begin
       error <= decode & refused;
     end
-    if (read_merge) begin
-      rdata <= cmp_rdata_q | seq_rdata_q | local_rdata_q;
+    if (register_read) begin
+      rdata <= cmp_rdata | seq_rdata | local_rdata;
     end else if (sram_read) begin
       rdata <= {24'd0, entry_rdata};
     end
