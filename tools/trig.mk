@@ -35,3 +35,38 @@ run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # One script in a session of its own, on the layout tool's database.
 run_layout_script = $(LAYOUT_TOOL) -no_init -threads $(NUM_CORES) -exit $(1)
+
+# The tree builder spends skew on setup unless a limit binds it, and the tree
+# is to be balanced, with no useful skew.
+export CTS_ARGS = -max_skew 0.15
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE = eqcheck
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below.
+define write_reference
+	$(SYNTHESIS) ref --top trig_top --lib $(firstword $(SLOW_LIB_FILES)) --lib $(VIEWS_DIR)/$(SRAM).lib \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
+	  $(abspath $(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+endef
+
+define run_equivalence
+	sed -e 's|@SLOW_LIB@|$(firstword $(SLOW_LIB_FILES))|' -e 's|@SRAM_LIB@|$(VIEWS_DIR)/$(SRAM).lib|' \
+	    -e 's|@THREADS@|$(NUM_CORES)|' tools/equiv.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > equiv.out 2>&1; status=$$?; \
+	  grep "Verdict" equiv.out; exit $$status
+endef
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIMULATOR = poppy
+
+# One testbench top from a file list, its output in a log. The command returns
+# the simulator's status.
+run_simulator = $(SIMULATOR) sim --threads $(NUM_CORES) -f $(1) --top $(2) > $(3) 2>&1
