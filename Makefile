@@ -26,7 +26,10 @@ export SC_LEF        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl \
                      flow/pdn.tcl flow/supply_pins.tcl
-PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/channel_release.tcl
+CTS_SCRIPTS       := flow/tie_padding.tcl flow/cts_repair.tcl flow/clock_arrival.tcl
+ROUTE_SCRIPTS     := flow/tie_padding.tcl flow/route_layers.tcl flow/post_global_route.tcl \
+                     flow/route_sram_clocks.tcl flow/route_antennas.tcl flow/clock_arrival.tcl
 
 # A stamp is rewritten only when the contents of its files change, so a stage
 # is redone after an edit and not after a checkout or a touch.
@@ -45,7 +48,7 @@ text_stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
 
 include tools/trig.mk
 
-.PHONY: synth floorplan place check-floorplan clean
+.PHONY: synth floorplan place cts grt route gds views image check-floorplan clock-report clock-check equiv early ci clean
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -104,6 +107,107 @@ $(BUILD_DIR)/trig_placed.def: $(RESULTS_DIR)/3_place.odb
 	LAYOUT=$< DEF_OUT=$@ $(call run_layout_script,flow/write_def.tcl)
 
 # ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb \
+    $(call stamp,cts,flow/config.mk $(SDC_FILES) $(CTS_SCRIPTS) tools/trig.mk)
+	$(run_flow) do-cts
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Global routing is a target of its own, so that a change can be judged on its
+# overflow and timing before the detailed route is started.
+grt: $(RESULTS_DIR)/5_1_grt.odb
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(call stamp,grt,flow/config.mk $(ROUTE_SCRIPTS) tools/trig.mk)
+	$(run_flow) do-5_1_grt
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb
+	$(run_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final step writes 6_final.odb, its DEF, the netlist and a SPEF.
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb
+	$(run_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+route: $(BUILD_DIR)/final.def
+
+$(BUILD_DIR)/final.def: $(RESULTS_DIR)/6_final.odb
+	cp $(RESULTS_DIR)/6_final.def $@
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# KLayout streams the final DEF with the layouts of the cells and SRAMs. The
+# pin shapes are then copied from the pin datatype to the drawing one, or the
+# wires of a level above can stop short of them.
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(RESULTS_DIR)/6_final.odb flow/gds_pins.py
+	$(run_flow) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(RESULTS_DIR)/6_final.gds $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's Liberty and SPEF are written in a session that holds that
+# corner alone, since with both loaded the fast view takes the slow
+# clock-to-output. The constraints for the Liberty leave out set_driving_cell,
+# whose slow cell would be counted into every arc.
+VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
+VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
+                $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
+                $(foreach corner,slow fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+RC_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+views: $(VIEW_FILES)
+
+$(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_final.odb \
+    $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES))) flow/write_timing_views.tcl
+	LAYOUT=$< CORNER=$* RC_RULES=$(RC_RULES_$*) VIEW_SDC=$(VIEW_SDC_DIR)/trig_func.sdc \
+	  LIB_OUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib SPEF_OUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
+	  $(call run_layout_script,flow/write_timing_views.tcl) > $(LOG_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb flow/write_abstract.tcl
+	LAYOUT=$< LEF_OUT=$@ $(call run_layout_script,flow/write_abstract.tcl) > $(LOG_DIR)/views_lef.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_lef.log; exit 1; }
+
+# The written constraints name the register at the mean clock arrival of this
+# layout, in place of the sign-off helper that finds it.
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/6_final.odb $(SDC_FILES) flow/write_mode_sdc.tcl
+	LAYOUT=$< SDC_IN=constraints/trig_$*.sdc SDC_OUT=$@ $(call run_layout_script,flow/write_mode_sdc.tcl) > $(LOG_DIR)/views_$*_sdc.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$*_sdc.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.odb
+	cp $(RESULTS_DIR)/6_final.v $@
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+# The router draws no pictures, so OpenROAD renders the final DEF.
+OPENROAD := openroad
+
+image: $(BUILD_DIR)/layout.png
+
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def flow/layout_image.tcl
+	LAYOUT=$< IMAGE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl > $(LOG_DIR)/image.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/image.log; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -112,5 +216,109 @@ LAYOUT ?= $(BUILD_DIR)/trig_placed.def
 check-floorplan: $(if $(filter $(BUILD_DIR)/%,$(LAYOUT)),$(LAYOUT))
 	LAYOUT=$(LAYOUT) $(call run_layout_script,flow/check_floorplan.tcl)
 
+# Clock windows on the tree's database, or on a placed layout given as
+# CLOCK_LAYOUT, with estimated wires.
+CLOCK_LAYOUT ?= $(RESULTS_DIR)/4_cts.odb
+clock-report: $(if $(filter $(BUILD_DIR)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
+	mkdir -p $(LOG_DIR)
+	LAYOUT=$(CLOCK_LAYOUT) $(call run_layout_script,flow/clock_report.tcl) > $(LOG_DIR)/clock_report.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|CLOCK|clock|core_clk|hclk|u_combiner|Error)' $(LOG_DIR)/clock_report.log; exit $$status
+
+# The same on the final layout, timed in OpenROAD on the parasitics of the last
+# sign-off timing run. The router's own extraction differed from those by more
+# than the SRAM windows allow.
+SIGNOFF_PARASITICS ?= $(PROJECT_DIR)/build/signoff/route_timing/parasitics
+clock-check: $(BUILD_DIR)/final.def
+	mkdir -p $(LOG_DIR)
+	LAYOUT=$< SLOW_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef FAST_SPEF=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl > $(LOG_DIR)/clock_check.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|CLOCK|clock|core_clk|hclk|u_combiner|Error)' $(LOG_DIR)/clock_check.log; exit $$status
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies stop the flow here.
+check-placed: $(RESULTS_DIR)/3_place.odb
+	mkdir -p $(LOG_DIR)
+	LAYOUT=$< SLOW_LIB_FILES="$(SLOW_LIB_FILES)" SDC_FILE=$(SDC_FILE) \
+	  $(call run_layout_script,flow/check_placed.tcl) > $(LOG_DIR)/check_placed.log 2>&1; \
+	  status=$$?; grep -E "FAIL|PASS|STA-|not found" $(LOG_DIR)/check_placed.log; \
+	  if grep -qE "not found|matches no|does nothing" $(LOG_DIR)/check_placed.log; then echo "a constraint matches nothing"; exit 1; fi; \
+	  exit $$status
+
+# ------------------------------------------------------------------------------
+# Placed netlist and its equivalence to the RTL
+# ------------------------------------------------------------------------------
+
+$(BUILD_DIR)/trig_placed.v: $(RESULTS_DIR)/3_place.odb
+	LAYOUT=$< NETLIST_OUT=$@ $(call run_layout_script,flow/write_netlist.tcl)
+
+# Scan outputs exist only in the netlist, so they leave its copy and the
+# reference, and scan_en is held at 0 by the job.
+EQ_DIR := $(abspath $(shell realpath -m $(BUILD_DIR)))/eq
+
+equiv: $(BUILD_DIR)/trig_placed.v $(VIEWS)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	sed -e '/^    scan_out,$$/d' -e '/^ output \[3:0\] scan_out;$$/d' -e '/^ assign scan_out\[/d' $< > $(EQ_DIR)/in/net.v
+	! grep -q 'scan_out\[' $(EQ_DIR)/in/net.v
+	$(write_reference)
+	$(run_equivalence)
+
+# ------------------------------------------------------------------------------
+# Early sign-off on the placed layout
+# ------------------------------------------------------------------------------
+
+early: $(BUILD_DIR)/trig_placed.def
+	signoff run signoff/trig.toml --early $< --out build/signoff/early -j $(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# Four-state check of the RTL
+# ------------------------------------------------------------------------------
+
+# No control output may be unknown once reset has acted, although the
+# configuration words have no reset. The kit's cell and SRAM models are read
+# where they lie.
+XCHECK_DIR   := $(PROJECT_DIR)/build/xcheck
+CELL_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL   := $(SRAM_DIR)/verilog/$(SRAM).v
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CELL_MODELS)/primitives.v \
+	  $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(abspath $(DESIGN_FILES)) \
+	  $(abspath tb/trig_xcheck_tb.sv) > $(XCHECK_DIR)/sources.f
+	$(call run_simulator,$(XCHECK_DIR)/sources.f,trig_xcheck_tb,$(XCHECK_DIR)/xcheck.log); \
+	  status=$$?; grep -E "unknown|PASS|FAIL|rror" $(XCHECK_DIR)/xcheck.log | grep -v Reading | tail -5; exit $$status
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The checks of the function, then the flow through placement with its own
+# checks, equivalence, the scan shift and the early sign-off on the placed DEF.
+function:
+	signoff run signoff/trig.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function -j $(NUM_CORES)
+
+ci: function
+	$(MAKE) place check-placed check-floorplan equiv scan-check xcheck
+	signoff run signoff/trig.toml --early $(BUILD_DIR)/trig_placed.def --out build/signoff/ci_early -j $(NUM_CORES)
+
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Scan shift check
+# ------------------------------------------------------------------------------
+
+# The chains of a netlist are traced, shifted in the simulator and compared.
+# NETLIST may name any netlist of trig_top, the routed one included.
+SCAN_SIM_DIR := $(PROJECT_DIR)/build/scan_sim
+NETLIST      ?= $(BUILD_DIR)/trig_placed.v
+
+.PHONY: scan-check
+
+scan-check: $(if $(filter $(BUILD_DIR)/%,$(NETLIST)),$(NETLIST))
+	python3 scripts/scan_shift.py prepare $(NETLIST) $(SCAN_SIM_DIR)
+	$(call run_simulator,$(SCAN_SIM_DIR)/sources.f,trig_scan_tb,$(SCAN_SIM_DIR)/shift.log); \
+	  python3 scripts/scan_shift.py judge $(SCAN_SIM_DIR) --status $$?

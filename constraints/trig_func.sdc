@@ -49,10 +49,14 @@ set_output_delay {*}$core_outside -max 7.3 [get_ports xtrig_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports xtrig_out*]
 
 # scan ports, which the chains still drive and read in function
-set_input_delay  {*}$core_outside -max 8.0 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 8.0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set_input_delay  {*}$core_outside -max 8.0 [get_ports {scan_in* scan_en scan_mode}]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_in* scan_en scan_mode}]
+set_output_delay {*}$core_outside -max 8.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+
+# The last chain ends in the hclk flops, so its output is timed on hclk.
+set_output_delay {*}$hclk_outside -max 8.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[3]}]
 
 # AHB-Lite slave, north
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]

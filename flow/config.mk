@@ -53,6 +53,7 @@ export REVB_GROWTH         = 8
 export REPAIR_GROWTH       = 15
 export EDGE_CHANNEL        = 30
 export CENTRE_CHANNEL      = 60
+export CHANNEL_DENSITY     = 20
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -67,6 +68,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Global placement leaves the netlist alone, and place_repair.tcl repairs setup
 # once the cells have their places.
 export GPL_KEEP_OVERFLOW      = 0
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/channel_release.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 
 # Slew and load are repaired to 90% of their limits, to leave room for the
@@ -79,8 +81,41 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS            = 4
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Timing is repaired in cts_repair.tcl, after the port budgets have been set
+# again against the built tree. The flow unsets SDC_FILE before this step, so
+# the path is passed as FUNC_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC               = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/tie_padding.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+
+# hclk is delayed by clock delay cells until its mean arrival is within this
+# many ns of core_clk's at the slow corner.
+export HCLK_BALANCE_NS        = 0.15
+export CLOCK_DELAY_CELL       = sky130_fd_sc_hd__clkdlybuf4s50_1
+
+# Hold is repaired to 0.15 ns on estimated wires, so that it still holds at
+# the fast corner once they are routed and extracted.
+export HOLD_SLACK_MARGIN      = 0.15
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER   = met1
-export MAX_ROUTING_LAYER   = met5
+export MIN_ROUTING_LAYER      = met1
+export MAX_ROUTING_LAYER      = met5
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
+
+# Antennas are repaired once, with margin, in route_antennas.tcl rather than
+# by the flow's own pass without margin.
+export SKIP_ANTENNA_REPAIR    = 1
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+export ADDITIONAL_GDS         = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds

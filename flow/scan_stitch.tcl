@@ -209,3 +209,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }]]
   utl::info FLW 933 [format "scan chain %d: %d flops, ends on %s" $chain $flop_count [[lindex $members end] getName]]
 }
+
+# The buffers and the lockup latch are new since the grid was built.
+global_connect

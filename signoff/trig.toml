@@ -118,3 +118,12 @@ scheme = "other"
 from   = ["core_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives the reset pins directly"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "only htrans[1] tells NONSEQ and SEQ from IDLE and BUSY, which both get a zero-wait OKAY"

@@ -1,0 +1,157 @@
+# ==============================================================================
+# check_placed.tcl    Constraints, macros and supplies of the placed block
+# ==============================================================================
+
+read_db $::env(LAYOUT)
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_sdc $::env(SDC_FILE)
+
+set misses 0
+
+# ------------------------------------------------------------------------------
+# Unconstrained endpoints
+# ------------------------------------------------------------------------------
+
+# check_setup also lists a pin that only a set_max_delay from an unclocked
+# port bounds (the reset synchronizer's input), so each listed pin is looked up
+# and counts as bounded only if a path to it has a max_delay requirement.
+with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints }
+foreach line [split $setup_text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    with_output_to_variable path_text { report_checks -to $pin }
+    if {[string match "*max_delay*" $path_text]} {
+      puts "note: $name is bounded by set_max_delay alone"
+      continue
+    }
+  }
+  puts "FAIL constraint unconstrained endpoint $name"
+  incr misses
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    puts "FAIL macro [$inst getName] lies outside the die"
+    incr misses
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "FAIL macro [$inst getName] is [$inst getPlacementStatus], not fixed"
+    incr misses
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      puts "FAIL macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      incr misses
+    }
+  }
+}
+if {[llength $macros] != 6} {
+  puts "FAIL [llength $macros] macros, six expected"
+  incr misses
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# Every supply pin of every cell and macro must sit on VDD or VSS.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+      puts "FAIL supply [$inst getName]/[[$iterm getMTerm] getName] is not on VDD or VSS"
+      incr misses
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "FAIL supply $net: $message"
+    incr misses
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Resets of SRAM and clock-gate drivers
+# ------------------------------------------------------------------------------
+
+# A flop with an asynchronous clear or preset that feeds an SRAM input or a
+# clock-gate enable could change it inside the sampling window when a reset is
+# asserted. Each such pin's fan-in is traced through logic to its flops.
+proc driving_flops {iterm} {
+  set flops {}
+  set seen  [dict create]
+  set queue [list $iterm]
+  while {[llength $queue]} {
+    set queue [lassign $queue pin]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} continue
+      set inst [$candidate getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend flops $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend queue $input }
+      }
+    }
+  }
+  return $flops
+}
+
+set sram_inputs {csb0 web0 wmask0* addr0* din0* csb1 addr1*}
+set checked 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set pins [lmap iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![llength [lmap pattern $sram_inputs { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+      set iterm
+    }]
+  } elseif {[string match "*sdlclkp*" $master]} {
+    set pins [list [$inst findITerm GATE]]
+  } else {
+    continue
+  }
+  foreach pin $pins {
+    incr checked
+    foreach flop [driving_flops $pin] {
+      if {[$flop findITerm RESET_B] ne "NULL" || [$flop findITerm SET_B] ne "NULL"} {
+        puts "FAIL reset [$flop getName] has an asynchronous reset and drives [$inst getName]/[[$pin getMTerm] getName]"
+        incr misses
+      }
+    }
+  }
+}
+puts "note: $checked SRAM and clock-gate enable pins traced to their flops"
+
+if {$misses} {
+  puts "PLACED CHECK FAIL: $misses misses"
+  exit 2
+}
+puts "PLACED CHECK PASS"

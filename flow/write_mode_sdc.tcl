@@ -1,0 +1,17 @@
+# ==============================================================================
+# write_mode_sdc.tcl    Constraints of one mode against the routed tree
+# ==============================================================================
+
+# The constraints are written once the tree is built, so that each port budget
+# names the register at the mean clock arrival of this layout.
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT)
+source $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/setRC.tcl
+
+set ::clock_tree_built 1
+source $::env(SDC_IN)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_sdc $::env(SDC_OUT)
