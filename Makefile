@@ -200,7 +200,13 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.odb
 # The router draws no pictures, so OpenROAD renders the final DEF.
 OPENROAD := openroad
 
-image: $(BUILD_DIR)/layout.png
+image: $(BUILD_DIR)/layout.png doc/layout.png
+
+# The README's small picture is written by the same script.
+doc/layout.png: $(BUILD_DIR)/final.def flow/layout_image.tcl
+	LAYOUT=$< IMAGE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl > $(LOG_DIR)/image_small.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/image_small.log; exit 1; }
 
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def flow/layout_image.tcl
 	LAYOUT=$< IMAGE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \

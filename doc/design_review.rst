@@ -62,21 +62,21 @@ R11 Counting a 4 ns insertion delay into the       minor    Port budgets count f
     cross-trigger output budget left 0.15 ns.               at the port registers, and the timing table    paths
                                                             lists the port paths (specification 10). No
                                                             limit changed.
-S1  An SRAM clocked 1.5 ns early makes its read    serious  No useful skew. V and the port 0 read          clock-skew report between each SRAM
-    data unknown 1 ns after its next rising edge,           registers are clocked no later than their      clock pin and its V registers at
-    0.5 ns before V samples it, while timing                SRAM, and the read must fit in the low phase   both corners, to come with the clock
-    analysis counts the skew as slack.                      (specification 4.2, 9).                        tree, and sign-off timing report of
+S1  An SRAM clocked 1.5 ns early makes its read    serious  No useful skew. V and the port 0 read          clock check on the sign-off
+    data unknown 1 ns after its next rising edge,           registers are clocked no later than their      parasitics (SRAM clock pin against
+    0.5 ns before V samples it, while timing                SRAM, and the read must fit in the low phase   its capture registers, both
+    analysis counts the skew as slack.                      (specification 4.2, 9).                        corners), and sign-off timing of
                                                                                                            the A to V paths
 S2  The core reset reached the AHB response and    serious  The hclk side sees the core reset through two  resets run (each reset alone and
     state flops asynchronously, so a reset edge             flops on both edges and ends transfers with    together, at the minimum length, in
     inside their setup window could corrupt                 ERROR meanwhile. The core side needs no view   each cycle of a transfer)
     ahb_hreadyout or ahb_hresp in the middle of a           of hresetn (specification 6.3).
     transfer.
-S3  A core reset asserted asynchronously on the    serious  Those flops take a synchronous reset           resets run (configuration words and
-    flops that drive SRAM pins and clock-gate               synchronized on both edges, and the rest of    SRAM contents read back after each
-    enables changed them inside their sampling              the core keeps the asynchronous one. Both are  reset)
-    window, which could corrupt SRAM words and              bypassed in scan_mode (specification 6.3).
-    clock a configuration word.
+S3  A core reset asserted asynchronously on the    serious  Those flops take a synchronous reset           placed-design check (every SRAM
+    flops that drive SRAM pins and clock-gate               synchronized on both edges, and the rest of    input and clock-gate enable traced
+    enables changed them inside their sampling              the core keeps the asynchronous one. Both are  to its flops), and resets run
+    window, which could corrupt SRAM words and              bypassed in scan_mode (specification 6.3).     (configuration and SRAM contents
+    clock a configuration word.                                                                            read back after each reset)
 S4  At 1,073 um height and the plan's band widths, serious  Core height 1,014.56 um, width from the        placement run: per-band utilization
     the comparator band reached 66% at rev B and            measured area at 42%, and the added 125 um     script and congestion map, and
     the sequencer band 69% at rev A, and the west           given to the comparator and sequencer bands    floorplan check script

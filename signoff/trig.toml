@@ -2,7 +2,7 @@
 # trig.toml    Rev A sign-off configuration
 # ==============================================================================
 
-include = "signoff/trig.limits.toml"
+include = ["signoff/trig.limits.toml", "signoff/trig_power.toml"]
 design  = "design.json"
 
 [files]
@@ -68,8 +68,11 @@ output_ns = [0.0, 10.0]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The run-time copy of the LEF that the layout was made with, whose inputs
+# carry an antenna gate area, so that the antenna check covers the SRAM pins.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef  = "build/trig/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name   = ["u_combiner.g_sram*.u_sram.u_macro/addr0*",

@@ -1,0 +1,22 @@
+run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2
+r01_synthesis,cdf5bd3,synthesis,,,,,,326578
+r02_placement,5142eb0,placement,3.23,0.00,0.01,,,
+r03_placed_checks,619ebce,placement,1.49,0.00,,,,
+r04_channel_overflow,5142eb0 + work tree,clock tree,2.515,0.000,0.150,,,446529
+r04_channel_overflow,5142eb0 + work tree,global route (failed),,,,51,,
+r05_sram_antennas,619ebce + work tree,clock tree,0.101,0.000,0.150,,,
+r05_sram_antennas,619ebce + work tree,global route,-0.50,-0.50,,0,,463317
+r05_sram_antennas,619ebce + work tree,detailed route,-0.19,,,0,0,
+r06_def_blockages,619ebce + work tree,detailed route,-0.69,,,0,0,
+r07_sram_clock_window,619ebce + work tree,clock tree,0.218,0.000,0.150,,,
+r07_sram_clock_window,619ebce + work tree,global route,-0.32,-0.64,,0,,
+r07_sram_clock_window,619ebce + work tree,detailed route,-0.09,-0.09,,0,0,
+r07_sram_clock_window,619ebce + work tree,sign-off timing,0.288,,0.057,,,
+r08_sram_clock_branches,619ebce + work tree,sign-off timing,0.928,,0.127,,,
+r09_route_rev_a,58ff831 + work tree,clock tree,0.019,0.000,0.150,,,450419
+r09_route_rev_a,58ff831 + work tree,global route,-0.42,-1.06,0.132,0,,463953
+r09_route_rev_a,58ff831 + work tree,detailed route,-0.24,-0.31,0.115,0,0,464286
+r09_route_rev_a,58ff831 + work tree,sign-off timing,-0.799,-5.439,0.111,,,
+r10_regfile_merge_route,ee61a9c + work tree,clock tree,0.406,0.000,0.150,,,
+r10_regfile_merge_route,ee61a9c + work tree,global route (failed),,,,8,,
+r11_signoff_rev_a,2c94b76,sign-off (whole),-0.799,-5.439,0.111,0,0,447777
