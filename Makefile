@@ -48,7 +48,7 @@ text_stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
 
 include tools/trig.mk
 
-.PHONY: synth floorplan place cts grt route gds views image check-floorplan clock-report clock-check equiv early ci clean
+.PHONY: synth floorplan place cts grt route gds views image check-floorplan clock-report clock-check equiv early ci signoff clean
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -309,6 +309,24 @@ function:
 ci: function
 	$(MAKE) place check-placed check-floorplan equiv scan-check xcheck
 	signoff run signoff/trig.toml --early $(BUILD_DIR)/trig_placed.def --out build/signoff/ci_early -j $(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Every stage to GDS and the hand-off views, the sign-off command on the
+# result, then the project's own checks on the same layout. The feed points of
+# the drop analysis are written again from the routed DEF, and a change of
+# them shows as a change of signoff/trig_power.toml. Each step runs even when
+# an earlier one fails, and the target fails if any did.
+signoff: route gds views image
+	python3 scripts/power_sources.py $(BUILD_DIR)/final.def signoff/trig_power.toml
+	status=0; \
+	signoff run signoff/trig.toml --out build/signoff/trig -j $(NUM_CORES) || status=1; \
+	$(MAKE) -o $(BUILD_DIR)/final.def clock-check SIGNOFF_PARASITICS=$(PROJECT_DIR)/build/signoff/trig/parasitics || status=1; \
+	$(MAKE) check-placed check-floorplan equiv xcheck || status=1; \
+	$(MAKE) scan-check NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
