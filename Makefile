@@ -48,7 +48,7 @@ text_stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
 
 include tools/trig.mk
 
-.PHONY: synth floorplan place cts grt route gds views image check-floorplan clock-report clock-check equiv early ci signoff clean
+.PHONY: synth floorplan place cts grt route eco gds views image check-floorplan clock-report clock-check equiv early ci signoff clean
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -136,8 +136,38 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb
 
 route: $(BUILD_DIR)/final.def
 
-$(BUILD_DIR)/final.def: $(RESULTS_DIR)/6_final.odb
-	cp $(RESULTS_DIR)/6_final.def $@
+# ------------------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------------------
+
+# Setup is repaired on the routed layout with extracted wires, and only the
+# changed cells and their nets are placed and routed again. The result is the
+# fill stage of the flow variant eco, whose own final step then writes the
+# final database, DEF and netlist.
+ECO_DIR       := $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_WORK      := $(BUILD_DIR)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/timing
+RC_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+ECO_SCRIPTS   := flow/timing_eco.tcl flow/route_layers.tcl flow/tie_padding.tcl
+
+eco: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_1_fill.odb: $(RESULTS_DIR)/6_final.odb \
+    $(call stamp,eco,flow/config.mk $(SDC_FILES) $(ECO_SCRIPTS) tools/trig.mk)
+	mkdir -p $(ECO_DIR) $(LOG_DIR)
+	rm -f $@
+	LAYOUT=$< ECO_OUT=$@ ECO_WORK=$(ECO_WORK) SLOW_RC_RULES=$(RC_RULES_slow) FAST_RC_RULES=$(RC_RULES_fast) \
+	  $(call run_layout_script,flow/timing_eco.tcl) > $(LOG_DIR)/timing_eco.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/timing_eco.log; exit 1; }
+	grep -E "FLW-096" $(LOG_DIR)/timing_eco.log
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_DIR)/6_1_fill.sdc
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_1_fill.odb
+	cp $(ECO_DIR)/6_1_fill.sdc $(ECO_DIR)/6_final.sdc
+	$(run_flow) FLOW_VARIANT=eco do-6_report
+
+$(BUILD_DIR)/final.def: $(ECO_DIR)/6_final.odb
+	cp $(ECO_DIR)/6_final.def $@
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -148,9 +178,9 @@ $(BUILD_DIR)/final.def: $(RESULTS_DIR)/6_final.odb
 # wires of a level above can stop short of them.
 gds: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/final.gds: $(RESULTS_DIR)/6_final.odb flow/gds_pins.py
-	$(run_flow) do-gds
-	$(PYTHON_EXE) flow/gds_pins.py $(RESULTS_DIR)/6_final.gds $@
+$(BUILD_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/gds_pins.py
+	$(run_flow) FLOW_VARIANT=eco do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(ECO_DIR)/6_final.gds $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -164,34 +194,31 @@ VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
 VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
                 $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
                 $(foreach corner,slow fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
-RC_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-RC_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-
 views: $(VIEW_FILES)
 
 $(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_final.odb \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_DIR)/6_final.odb \
     $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES))) flow/write_timing_views.tcl
 	LAYOUT=$< CORNER=$* RC_RULES=$(RC_RULES_$*) VIEW_SDC=$(VIEW_SDC_DIR)/trig_func.sdc \
 	  LIB_OUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib SPEF_OUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
 	  $(call run_layout_script,flow/write_timing_views.tcl) > $(LOG_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb flow/write_abstract.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(ECO_DIR)/6_final.odb flow/write_abstract.tcl
 	LAYOUT=$< LEF_OUT=$@ $(call run_layout_script,flow/write_abstract.tcl) > $(LOG_DIR)/views_lef.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_lef.log; exit 1; }
 
 # The written constraints name the register at the mean clock arrival of this
 # layout, in place of the sign-off helper that finds it.
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/6_final.odb $(SDC_FILES) flow/write_mode_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ECO_DIR)/6_final.odb $(SDC_FILES) flow/write_mode_sdc.tcl
 	LAYOUT=$< SDC_IN=constraints/trig_$*.sdc SDC_OUT=$@ $(call run_layout_script,flow/write_mode_sdc.tcl) > $(LOG_DIR)/views_$*_sdc.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*_sdc.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.odb
-	cp $(RESULTS_DIR)/6_final.v $@
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(ECO_DIR)/6_final.odb
+	cp $(ECO_DIR)/6_final.v $@
 
 # ------------------------------------------------------------------------------
 # Layout picture

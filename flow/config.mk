@@ -115,6 +115,14 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR    = 1
 
 # ------------------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------------------
+
+# Setup slack in ns that the repair on the routed layout aims for. It covers
+# the new routes of the changed nets, which the repair can only estimate.
+export ECO_SETUP_MARGIN       = 0.3
+
+# ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 

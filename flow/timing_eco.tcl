@@ -1,0 +1,167 @@
+# ==============================================================================
+# timing_eco.tcl    Setup repair on the routed layout
+# ==============================================================================
+
+# Libraries and layout
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(LAYOUT)
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/setRC.tcl
+source [file join [file dirname [info script]] route_layers.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+file mkdir $::env(ECO_WORK)
+
+# Each corner is extracted with the kit's own rules for it, so that the repair
+# sees the wires as sign-off will.
+proc extract_corners {stage} {
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $::env([string toupper $corner]_RC_RULES)
+    write_spef $::env(ECO_WORK)/${stage}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_WORK)/${stage}_$corner.spef
+  }
+}
+
+proc report_slack {stage} {
+  utl::info FLW 960 [format "%-9s setup %.3f ns, hold %.3f ns" $stage \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# ------------------------------------------------------------------------------
+# Routed layout
+# ------------------------------------------------------------------------------
+
+# Both modes hold scan_en and scan_mode constant, so the repair times function
+# as sign-off does. Left free, the pins give max-delay misses from scan_mode
+# that no mode has, and the repair would buffer them.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+extract_corners routed
+report_slack routed
+
+foreach inst [$block getInsts] {
+  set master([$inst getName])   [$inst getMaster]
+  set location([$inst getName]) [$inst getLocation]
+}
+
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# The repair can move register clocks to close a near miss, and the tree takes
+# no useful skew, so the clock nets and their drivers are held.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set objects [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend objects [$iterm getInst] }
+  }
+  foreach object $objects {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+report_slack repaired
+
+# Hold is repaired with the scan pins free, as in the flow, so that the shift
+# paths are covered too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+foreach object $held { $object setDoNotTouch 0 }
+
+# ------------------------------------------------------------------------------
+# Changed cells
+# ------------------------------------------------------------------------------
+
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master($name)] || $master($name) ne [$inst getMaster]
+      || $location($name) ne [$inst getLocation]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      error "the repair changed [$inst getName] on clock net [$net getName]"
+    }
+    lappend nets $net
+  }
+}
+set nets [lsort -unique $nets]
+utl::info FLW 961 "[llength $changed] cells changed, [llength $nets] nets routed again"
+
+# Only new and resized cells may move.
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+set drc_report $::env(ECO_WORK)/route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+if {[file size $drc_report] > 0} {
+  error "the ECO route ends with violations, listed in $drc_report"
+}
+
+filler_placement $fillers
+global_connect
+check_placement
+
+set antennas [check_antennas -report_file $::env(ECO_WORK)/antennas.log]
+if {$antennas > 0} {
+  error "$antennas antenna violations after the ECO route"
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+extract_corners eco
+report_slack eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(ECO_OUT)
