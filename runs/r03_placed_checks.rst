@@ -50,3 +50,27 @@ slack at the slow corner fell from +3.23 ns to +1.49 ns, now that the scan
 enable tree is timed. A constraint that matches nothing was then planted in a
 copy of the constraints (a false path from a port that does not exist), and
 the check failed on it as it should.
+
+5. Checks seen to fail
+======================
+
+Each of the project's own checks was run once on a bad input, and each failed
+as it should. The inputs and the lines printed are listed below.
+
+==================== ============================================ ==========================================
+Check                Bad input                                    Printed
+==================== ============================================ ==========================================
+floorplan and scan   placed DEF with SRAM g2 turned from MY to R0 ``FAIL sram_orient group 2 R0, target MY``
+placed design        constraints with a false path from a port    ``a constraint matches nothing``
+                     that does not exist
+placed design        copy of the placed layout with the flop      ``FAIL reset planted_async_flop has an
+                     before a clock-gate enable replaced by one   asynchronous reset and drives ...``
+                     with an asynchronous clear
+                     (``tests/cases/plant_async_driver.tcl``)
+equivalence          placed netlist with one and2 cell turned     ``Verdict: NOT-EQUIVALENT (exit 1)``
+                     into an or2
+scan shift           placed netlist with one scan data pin of     ``scan check: FAIL, 3 problems``
+                     chain 1 tied low
+four-state run       a copy of the bench that arms with unwritten exit status 1, unknown ``tx_decision``
+                     rules
+==================== ============================================ ==========================================

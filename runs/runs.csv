@@ -23,3 +23,4 @@ r11_signoff_rev_a,2c94b76,sign-off (whole),-0.799,-5.439,0.111,0,0,447777
 r12_routed_timing_eco,6d93d9d + work tree,sign-off timing (routed),-0.799,-5.439,0.111,,,464285
 r12_routed_timing_eco,6d93d9d + work tree,timing ECO,0.762,0.000,0.129,,0,464330
 r12_routed_timing_eco,6d93d9d + work tree,sign-off timing,0.922,0.000,0.111,,,464330
+r13_signoff_after_eco,5d57d9d,sign-off (whole),0.922,0.000,0.111,0,0,447822
