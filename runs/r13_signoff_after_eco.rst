@@ -18,7 +18,7 @@ was made again on the same layout to give the verdict.
 2. Result
 =========
 
-Every check of the sign-off command passed. The project's clock check on the
+The second whole run gave SIGNOFF PASS. The project's clock check on the
 same parasitics still misses two SRAM capture windows.
 
 ::
@@ -26,7 +26,8 @@ same parasitics still misses two SRAM capture windows.
    PASS  slack        48 of 48 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          10 of 10 items passed
-   PASS  record       1 of 1 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS trig: 30 passed; not applicable: frozen, rebuilt, levels, faults
    FAIL sram [4]/clk1 slow    registers -0.032 to -0.026 ns before the pin, window 0 to 0.3
    FAIL sram [4]/clk1 fast    registers -0.027 to -0.023 ns before the pin, window 0 to 0.3
 
