@@ -37,10 +37,10 @@ R5  The comparator band, 350 um wide, held about   serious  Each band sized from
     57% of the cells and reached 70% at rev A and           most 60% at rev B (specification 7.2).         script and congestion map
     77% at rev B.
 R6  The half-cycle SRAM read had no slow-corner    serious  V registers at the read pins, every read       sign-off timing report of the A to V
-    margin. The Liberty is typical only, and a              figure marked as an estimate, and the          paths, and the slow-corner read
-    related macro's files slow its read about 13            slow-corner read from the SPICE netlist to be  estimate, not yet made
-    times at 100 C.                                         recorded against the margin (specification
-                                                            4.2). The useful skew first chosen here was
+    margin. The Liberty is typical only, and a              figure marked as an estimate, and the          paths, and the SPICE estimate of
+    related macro's files slow its read about 13            slow-corner read from the SPICE netlist to be  the read (run sram_read), which
+    times at 100 C.                                         recorded against the margin (specification     misses once array wiring is
+                                                            4.2). The useful skew first chosen here was    counted: open
                                                             withdrawn (S1).
 R7  The stage map ended the buffer writes at stage minor    Words numbered from the SOP word, and X loaded header run (every SOP lane without
     6 while byte 19 of a packet starting in lane 1          from the buffer merged with I (specification   idle cycles)
