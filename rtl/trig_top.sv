@@ -218,6 +218,7 @@ module trig_top
   trig_combiner u_combiner (
     .clk              (core_clk),
     .rst_n            (rst_sync_n),
+    .test_enable      (scan_en),
     .hit_token        (hit_token),
     .hit_taken        (hit_taken),
     .hit_incomplete   (hit_incomplete),
