@@ -402,3 +402,62 @@ cross-trigger pulse at an evaluation's decision edge                 the latch s
 core reset during a transfer                                         7.3
 AHB reset during a transfer                                          7.3
 ==================================================================== =====================================================================================
+
+9. Rev B
+========
+
+Rev B is rev A with two counted comparators added. Its ports, stream timing,
+latency and every rev A register are unchanged, and REVISION [7:0] reads
+0x0B.
+
+9.1 Counted comparators
+-----------------------
+
+Counted comparator c (c = 0 and 1) drives hit slot 34 + c. It matches a
+taken packet's window under its mask by the masked comparator's rule (4.1)
+and keeps a 16-bit COUNT of its counted matches. A match is counted when the
+block is armed just before the packet's hit edge n + 10, where n is the edge
+after which the SOP word is driven on the west pins. The counted match that
+brings COUNT to TARGET sets the hit and returns COUNT to 0, so the comparator
+hits on match N, 2N, 3N and so on for TARGET = N. Every other counted match
+adds 1 to COUNT, and the slot does not hit. A match that is not counted
+leaves COUNT as it is and does not hit.
+
+The cases at the edges of the range are listed below.
+
+=============================== =================================================================
+Case                            Outcome
+=============================== =================================================================
+TARGET = 1                      every counted match hits, and COUNT stays 0
+TARGET = 0xFFFF                 match 65,535 hits, and COUNT runs from 0 to 0xFFFE
+TARGET = 0                      the slot never hits, and COUNT saturates at 0xFFFF
+=============================== =================================================================
+
+Arming clears COUNT at the edge that writes CTRL.ARM, as it clears the
+counters (5.7). Disarming keeps COUNT for reading, and a later arming clears
+it again, so a count never runs across a disarm and re-arm. The core reset
+clears COUNT. VALUE, MASK and TARGET are configuration words, written only
+while disarmed and kept through either reset. A packet that is counted and
+then not evaluated, because the block is disarmed between its hit and
+decision edges, keeps its count.
+
+9.2 Registers
+-------------
+
+The counted comparators take the first 128 bytes of the block reserved in
+rev A, as listed below. The rest of that block still reads 0 and ignores
+writes.
+
+=================== =============== ==== =====================================================================
+Address             Register        Type Contents
+=================== =============== ==== =====================================================================
+0x0800 + 64c + 4d   CNT_VALUE c, d  cfg  VALUE dword d, d = 0 to 3, c = 0 and 1
+0x0810 + 64c + 4d   CNT_MASK c, d   cfg  MASK dword d
+0x0820 + 64c        CNT_TARGET c    cfg  [15:0] TARGET
+0x0824 + 64c        CNT_COUNT c     RO   [15:0] COUNT, reset 0
+0x0828 to 0x083C,   reserved        --   read 0, writes ignored
+0x0868 to 0x08FC
+=================== =============== ==== =====================================================================
+
+A read of CNT_COUNT while a match is counted returns the value held at one
+core edge, before or after the update (free).
