@@ -24,12 +24,13 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export TECH_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
-FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl \
+FLOORPLAN_SCRIPTS := flow/frozen_floorplan.tcl flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl \
                      flow/pdn.tcl flow/supply_pins.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/channel_release.tcl
-CTS_SCRIPTS       := flow/tie_padding.tcl flow/cts_repair.tcl flow/clock_arrival.tcl
+CTS_SCRIPTS       := flow/pre_cts.tcl flow/tie_padding.tcl flow/sram_clock_gates.tcl flow/sram_pins.tcl \
+                     flow/cts_repair.tcl
 ROUTE_SCRIPTS     := flow/tie_padding.tcl flow/route_layers.tcl flow/post_global_route.tcl \
-                     flow/route_sram_clocks.tcl flow/route_antennas.tcl flow/clock_arrival.tcl
+                     flow/route_antennas.tcl
 
 # A stamp is rewritten only when the contents of its files change, so a stage
 # is redone after an edit and not after a checkout or a touch.
@@ -47,8 +48,9 @@ text_stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
                echo $$file)
 
 include tools/trig.mk
+include eco/revb.mk
 
-.PHONY: synth floorplan place cts grt route eco gds views image check-floorplan clock-report clock-check equiv early ci signoff clean
+.PHONY: synth floorplan place cts grt route eco eco-margin gds views image check-floorplan clock-report clock-check equiv early ci signoff clean
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -168,6 +170,13 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_1_fill.odb
 
 $(BUILD_DIR)/final.def: $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.def $@
+
+# The repair's own extraction against the sign-off's, on the final layout, for
+# the setup margin that the repair aims for.
+eco-margin: $(ECO_DIR)/6_final.odb
+	LAYOUT=$< ECO_SPEF=$(ECO_WORK)/eco_slow.spef SIGNOFF_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
+	  $(call run_layout_script,flow/eco_margin.tcl) > $(LOG_DIR)/eco_margin.log 2>&1; \
+	  status=$$?; grep -E "^(endpoints|ECO)" $(LOG_DIR)/eco_margin.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -373,3 +382,25 @@ scan-check: $(if $(filter $(BUILD_DIR)/%,$(NETLIST)),$(NETLIST))
 	python3 scripts/scan_shift.py prepare $(NETLIST) $(SCAN_SIM_DIR)
 	$(call run_simulator,$(SCAN_SIM_DIR)/sources.f,trig_scan_tb,$(SCAN_SIM_DIR)/shift.log); \
 	  python3 scripts/scan_shift.py judge $(SCAN_SIM_DIR) --status $$?
+
+# ------------------------------------------------------------------------------
+# Unit testbench of the sequencer
+# ------------------------------------------------------------------------------
+
+# Counter and timer saturation at 0xFFFF_FFFF lies 2^32 events away, beyond
+# the top-level testbench, so this bench presets the flops by force and
+# checks from there. It is not part of the sign-off command.
+UNIT_DIR ?= $(PROJECT_DIR)/build/unit
+UNIT_RTL := rtl/trig_pkg.sv rtl/trig_clock_gate.sv rtl/trig_cfg_word.sv rtl/trig_rule_table.sv \
+            rtl/trig_sequencer.sv
+
+.PHONY: unit-sequencer
+
+unit-sequencer:
+	mkdir -p $(UNIT_DIR)
+	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CELL_MODELS)/primitives.v \
+	  $(CELL_MODELS)/sky130_fd_sc_hd.v $(abspath $(UNIT_RTL)) $(abspath tb/trig_sequencer_tb.sv) \
+	  > $(UNIT_DIR)/sources.f
+	$(call run_simulator,$(UNIT_DIR)/sources.f,trig_sequencer_tb,$(UNIT_DIR)/unit.log); \
+	  status=$$?; grep -E "^UNIT|^unit run" $(UNIT_DIR)/unit.log | tail -21; \
+	  grep -q "^UNIT PASS" $(UNIT_DIR)/unit.log || status=1; exit $$status

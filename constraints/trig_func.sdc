@@ -49,8 +49,14 @@ set_output_delay {*}$core_outside -max 7.3 [get_ports xtrig_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports xtrig_out*]
 
 # scan ports, which the chains still drive and read in function
-set_input_delay  {*}$core_outside -max 8.0 [get_ports {scan_in* scan_en scan_mode}]
-set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_in* scan_en scan_mode}]
+set_input_delay  {*}$core_outside -max 8.0 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports scan_in*]
+
+# Scan enable reaches the SRAM port clock gates, whose latches close at the
+# falling edge, so the flow gives the test pins a short budget and buffers
+# them as a tree. Sign-off holds both at a constant in every mode.
+set_input_delay  {*}$core_outside -max 2.0 [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
 set_output_delay {*}$core_outside -max 8.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 

@@ -38,9 +38,6 @@ set settings {
   MAX_ROUTING_LAYER      met5
   MACRO_PLACE_HALO       {10 10}
   CORNERS                {slow fast}
-  OUTLINE_UTILIZATION    42
-  BAND_UTILIZATION       60
-  REVB_GROWTH            8
   SCAN_CHAINS            4
   GPL_TIMING_DRIVEN      1
   GPL_ROUTABILITY_DRIVEN 0

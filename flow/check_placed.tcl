@@ -150,6 +150,78 @@ foreach inst [$block getInsts] {
 }
 puts "note: $checked SRAM and clock-gate enable pins traced to their flops"
 
+# ------------------------------------------------------------------------------
+# Frozen floorplan
+# ------------------------------------------------------------------------------
+
+# Outline, core, rows, SRAM places and every signal pin must equal the numbers
+# frozen at rev A.
+source [file join [file dirname [info script]] frozen_floorplan.tcl]
+
+proc box_of {box} { return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+
+proc frozen_result {ok text} {
+  upvar misses misses
+  if {!$ok} {
+    puts "FAIL frozen $text"
+    incr misses
+  }
+}
+
+frozen_result [expr {[box_of $die] eq $::frozen_die}] "die [box_of $die], frozen $::frozen_die"
+frozen_result [expr {[box_of [$block getCoreArea]] eq $::frozen_core}] \
+  "core [box_of [$block getCoreArea]], frozen $::frozen_core"
+
+set row_ys {}
+set row_x  {}
+foreach row [$block getRows] {
+  lappend row_ys [lindex [$row getOrigin] 1]
+  lappend row_x  [lindex [$row getOrigin] 0]
+}
+set row_ys [lsort -integer -unique $row_ys]
+set origin [list [tcl::mathfunc::min {*}$row_x] [lindex $row_ys 0]]
+frozen_result [expr {$origin eq [dict get $::frozen_rows origin] && [llength $row_ys] == [dict get $::frozen_rows count]}] \
+  "rows from $origin, [llength $row_ys] high, frozen [dict get $::frozen_rows origin] and [dict get $::frozen_rows count]"
+
+set macro_count 0
+foreach inst $macros {
+  if {![regexp {.*\[(\d+)\\?\]} [$inst getName] -> group] || ![dict exists $::frozen_macros $group]} {
+    frozen_result 0 "SRAM [$inst getName] has no frozen place"
+    continue
+  }
+  incr macro_count
+  lassign [dict get $::frozen_macros $group] name x y orient
+  set place [list {*}[$inst getLocation] [$inst getOrient]]
+  frozen_result [expr {$place eq [list $x $y $orient]}] "SRAM group $group at $place, frozen $x $y $orient"
+}
+frozen_result [expr {$macro_count == 6}] "$macro_count SRAMs with a frozen place, target 6"
+
+set tech [[ord::get_db] getTech]
+set pin_count 0
+foreach entry $::frozen_pins {
+  lassign $entry name layer_name side x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    frozen_result 0 "pin $name is missing"
+    continue
+  }
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] {*}[box_of $box]]
+    }
+  }
+  frozen_result [expr {$shapes eq [list [list $layer_name $x1 $y1 $x2 $y2]]}] \
+    "pin $name has $shapes, frozen $layer_name $x1 $y1 $x2 $y2"
+  incr pin_count
+}
+set signal_ports [llength [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bterm
+}]]
+frozen_result [expr {$pin_count == $signal_ports}] "$signal_ports signal ports, $pin_count frozen pins"
+puts "note: die, core, [llength $row_ys] rows, $macro_count SRAMs and $pin_count pins compared with the frozen floorplan"
+
 if {$misses} {
   puts "PLACED CHECK FAIL: $misses misses"
   exit 2

@@ -1,11 +1,11 @@
 # ==============================================================================
-# clock_report.tcl    Insertion delay and skew of each clock tree
+# clock_report.tcl    SRAM port clock windows and tree insertion delay
 # ==============================================================================
 
-# Reads a database or DEF (LAYOUT) at both corners and exits 1 if a register
-# on a port path, the hclk tree or an SRAM clock pin misses its window.
-# Parasitics come from SLOW_SPEF and FAST_SPEF, which a routed layout needs,
-# else from placement.
+# Exits 1 if an SRAM port clock is not core_clk inverted or starts its read
+# later against its capture registers than the read margin allows. Parasitics
+# come from SLOW_SPEF and FAST_SPEF, which a routed layout needs, else from
+# placement.
 
 set layout $::env(LAYOUT)
 define_corners slow fast
@@ -101,82 +101,44 @@ foreach corner {slow fast} {
 }
 puts ""
 
-# Shift mode times both clocks together, so the hclk tree follows core_clk.
-foreach corner {slow fast} {
-  set offset [expr {[dict get $clock_mean $corner hclk] - [dict get $clock_mean $corner core_clk]}]
-  result [expr {abs($offset) <= 0.3}] "hclk balance $corner" \
-    [format "hclk mean %+.3f ns from core_clk's, limit 0.3" $offset]
-}
-
 # ------------------------------------------------------------------------------
-# Port registers
+# SRAM port clocks
 # ------------------------------------------------------------------------------
 
-# Registers on port paths are held within 0.3 ns of their clock's mean, which
-# the port budgets assume. Clocks, the asynchronous core reset and the test
-# pins that function holds constant carry no budget.
-set port_registers {}
-set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] \
-              {^(core_clk|hclk|core_rst_n|scan_en|scan_mode)$}]
-foreach end [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
-  lappend port_registers {*}[get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock"]
-}
-foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {[get_property $start is_register_clock]} { lappend port_registers $start }
-}
-set port_registers [lsort -unique $port_registers]
-
-foreach corner {slow fast} {
-  foreach clock {core_clk hclk} {
-    set mean  [dict get $clock_mean $corner $clock]
-    set worst 0.0
-    set count 0
-    set where ""
-    foreach pin $port_registers {
-      if {![dict exists $arrival $corner $pin] || $pin ni [dict get $clock_sinks $clock]} continue
-      incr count
-      set gap [expr {[dict get $arrival $corner $pin] - $mean}]
-      if {abs($gap) > abs($worst)} {
-        set worst $gap
-        set where [get_full_name $pin]
-      }
-    }
-    result [expr {abs($worst) <= 0.3}] "port registers $clock $corner" \
-      [format "%d registers, farthest %+.3f ns from the mean (%s), limit 0.3" $count $worst $where]
-  }
-}
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins
-# ------------------------------------------------------------------------------
-
-# The event registers V capture port 1 and the read-back registers port 0.
-# Each must be clocked no later than its SRAM pin and at most 0.3 ns earlier.
-puts ""
-puts [format "%-44s %-6s %9s %5s %12s %12s" pin corner "pin, ns" regs "lead min" "lead max"]
+# Each port clock must rise from core_clk's falling edge, when the macro
+# registers its inputs, and fall from its rising edge, when the read starts.
+# The read margin of the specification (section 4.2) allows the falling edge
+# at the pin to come at most READ_SKEW ns after the rising edge at the
+# registers that capture the data. Sign-off times the read itself; this check
+# holds the layout to the skew that the margin assumes.
+set read_skew 0.3
+puts [format "%-44s %-6s %10s %10s %5s %10s" pin corner "rise, ns" "fall, ns" regs "lead max"]
 foreach master $macro_masters {
   foreach sram [get_cells -filter "ref_name == $master" *] {
     foreach port {0 1} {
       set pin       [get_pins -of_objects $sram -filter "name == clk$port"]
+      set name      [string map {u_combiner.g_sram "" .u_sram.u_macro ""} [get_full_name $pin]]
       set registers [capture_clock_pins $sram $port]
+      if {![llength $registers]} {
+        result 0 "sram $name" "no register captures the read data"
+        continue
+      }
       foreach corner {slow fast} {
-        set sram_time [rise_arrival $pin $corner]
-        set leads [lmap register $registers { expr {$sram_time - [rise_arrival $register $corner]} }]
-        set low  [tcl::mathfunc::min {*}$leads]
-        set high [tcl::mathfunc::max {*}$leads]
-        puts [format "%-44s %-6s %9.3f %5d %12.3f %12.3f" [get_full_name $pin] $corner $sram_time \
-          [llength $registers] $low $high]
-        lappend sram_leads [list [get_full_name $pin] $corner $low $high]
+        if {[catch {edge_arrival $pin $corner v r} pin_rise] || [catch {edge_arrival $pin $corner ^ f} pin_fall]} {
+          result 0 "sram $name $corner" "the pin is not clocked by core_clk inverted"
+          continue
+        }
+        set leads [lmap register $registers { expr {$pin_fall - [rise_arrival $register $corner]} }]
+        set high  [tcl::mathfunc::max {*}$leads]
+        puts [format "%-44s %-6s %10.3f %10.3f %5d %10.3f" [get_full_name $pin] $corner $pin_rise $pin_fall \
+          [llength $registers] $high]
+        result [expr {$high <= $read_skew}] "sram $name $corner" \
+          [format "read starts %.3f ns after the latest capture register's edge, limit %.1f" $high $read_skew]
       }
     }
   }
 }
 puts ""
-foreach entry $sram_leads {
-  lassign $entry name corner low high
-  result [expr {$low >= 0.0 && $high <= 0.3}] "sram [string map {u_combiner.g_sram "" .u_sram.u_macro ""} $name] $corner" \
-    [format "registers %.3f to %.3f ns before the pin, window 0 to 0.3" $low $high]
-}
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -45,11 +45,10 @@ export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/supply_pins.tcl
 
-# Outline and band targets in percent. REPAIR_GROWTH is the cell area that
-# buffers, repair and the clock tree are expected to add to the scan netlist.
-export OUTLINE_UTILIZATION = 42
-export BAND_UTILIZATION    = 60
-export REVB_GROWTH         = 8
+# The outline, SRAM places and pins are frozen in frozen_floorplan.tcl.
+# REPAIR_GROWTH is the cell area that buffers, repair and the clock tree are
+# expected to add to the scan netlist, for the utilization that outline.tcl
+# reports. The channels are those of the frozen SRAM places.
 export REPAIR_GROWTH       = 15
 export EDGE_CHANNEL        = 30
 export CENTRE_CHANNEL      = 60
@@ -89,7 +88,7 @@ export SCAN_CHAINS            = 4
 # the path is passed as FUNC_SDC.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC               = $(SDC_FILE)
-export PRE_CTS_TCL            = $(FLOW_DIR)/tie_padding.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
 # hclk is delayed by clock delay cells until its mean arrival is within this
@@ -118,9 +117,10 @@ export SKIP_ANTENNA_REPAIR    = 1
 # Timing ECO
 # ------------------------------------------------------------------------------
 
-# Setup slack in ns that the repair on the routed layout aims for. It covers
-# the new routes of the changed nets, which the repair can only estimate.
-export ECO_SETUP_MARGIN       = 0.3
+# Setup slack in ns that the repair on the routed layout aims for. On the 1,337
+# worst endpoints of run r14 the repair's own extraction read at most 0.221 ns
+# more slack than the sign-off's (make eco-margin), so it aims that far above 0.
+export ECO_SETUP_MARGIN       = 0.23
 
 # ------------------------------------------------------------------------------
 # Finishing

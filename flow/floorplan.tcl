@@ -5,6 +5,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
+source [file join [file dirname [info script]] frozen_floorplan.tcl]
 
 proc to_dbu {microns dbu} { return [expr {int(round($microns * $dbu))}] }
 
@@ -12,42 +13,34 @@ proc to_dbu {microns dbu} { return [expr {int(round($microns * $dbu))}] }
 # SRAM columns
 # ------------------------------------------------------------------------------
 
-# Group g's SRAM takes column g/2, south for even g. Port 1 (top and right edges
-# in R0) faces the centre channel and the logic that looks up, port 0 faces
-# away from the comparator band.
-set sram_place {
-  0 {0 south R0}
-  1 {0 north MX}
-  2 {1 south MY}
-  3 {1 north R180}
-  4 {2 south MY}
-  5 {2 north R180}
-}
-
-set column_x [dict get $::floorplan columns]
-lassign [dict get $::floorplan rows] south_y north_y
-
+# Group g's SRAM takes column g/2, south for even g, at the place and in the
+# orientation frozen at rev A. Port 1 (top and right edges in R0) faces the
+# centre channel and the logic that looks up, port 0 faces away from the
+# comparator band.
 set placed {}
 set south_srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  if {![regexp {.*\[(\d+)\\?\]} [$inst getName] -> group] || ![dict exists $sram_place $group]} {
-    utl::error FLW 911 "no column for SRAM [$inst getName]"
+  if {![regexp {.*\[(\d+)\\?\]} [$inst getName] -> group] || ![dict exists $::frozen_macros $group]} {
+    utl::error FLW 911 "no frozen place for SRAM [$inst getName]"
   }
   if {$group in $placed} {
     utl::error FLW 912 "two SRAMs claim group $group"
   }
   lappend placed $group
 
-  lassign [dict get $sram_place $group] column row orient
-  set x [lindex $column_x $column]
-  set y [expr {$row eq "south" ? $south_y : $north_y}]
-  if {$row eq "south"} { lappend south_srams $inst }
+  lassign [dict get $::frozen_macros $group] name x y orient
+  if {$group % 2 == 0} { lappend south_srams $inst }
   $inst setOrient $orient
-  $inst setLocation [to_dbu $x $dbu] [to_dbu $y $dbu]
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  utl::info FLW 913 [format "%-40s column %d %-5s %-4s at %.2f %.2f" [$inst getName] $column $row $orient $x $y]
+  utl::info FLW 913 [format "%-40s group %d %-4s at %.2f %.2f" [$inst getName] $group $orient \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+if {[llength $placed] != 6} {
+  utl::error FLW 915 "[llength $placed] SRAMs found, the frozen floorplan has 6"
+}
+set north_y [lindex [dict get $::frozen_macros 1] 2]
 
 # ------------------------------------------------------------------------------
 # Channel mouths
@@ -64,7 +57,7 @@ foreach inst $south_srams {
   set left   [$box xMin]
   set right  [$box xMax]
   set bottom [$box yMax]
-  set top    [to_dbu $north_y $dbu]
+  set top    $north_y
   foreach {x1 x2} [list [expr {$left - [to_dbu $halo $dbu]}] [expr {$left + [to_dbu $mouth $dbu]}] \
                         [expr {$right - [to_dbu $mouth $dbu]}] [expr {$right + [to_dbu $halo $dbu]}]] {
     set blockage [odb::dbBlockage_create $block $x1 $bottom $x2 $top]
@@ -79,7 +72,7 @@ foreach inst $south_srams {
 # during global placement, after which channel_release.tcl lifts the limit.
 foreach inst $south_srams {
   set box      [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [to_dbu $north_y $dbu]]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $north_y]
   $blockage setSoft
   $blockage setMaxDensity $::env(CHANNEL_DENSITY)
 }
@@ -88,73 +81,25 @@ foreach inst $south_srams {
 # Pins
 # ------------------------------------------------------------------------------
 
-# Pins of one interface are centred on a point of their edge, in name order,
-# on every fourth track of the edge's layer.
-proc place_edge_pins {block ports edge layer_name centre dbu} {
-  set tech  [[ord::get_db] getTech]
-  set layer [$tech findLayer $layer_name]
-  set grid  [$block findTrackGrid $layer]
-  set die   [$block getDieArea]
-  if {$edge in {west east}} {
-    set tracks [$grid getGridY]
-  } else {
-    set tracks [$grid getGridX]
+# Every signal pin takes its frozen layer and shape. Rev B must match rev A's
+# pins exactly, so nothing here is derived from the netlist.
+set tech [[ord::get_db] getTech]
+foreach entry $::frozen_pins {
+  lassign $entry name layer_name side x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 916 "frozen pin $name is not a port of the netlist"
   }
-  set step  4
-  set count [llength $ports]
-  set target [expr {int(round($centre * $dbu))}]
-  set nearest 0
-  set index 0
-  foreach track $tracks {
-    if {abs($track - $target) < abs([lindex $tracks $nearest] - $target)} { set nearest $index }
-    incr index
-  }
-  set first [expr {$nearest - ($count - 1) * $step / 2}]
-  set index 0
-  foreach port [lsort -dictionary $ports] {
-    set track [lindex $tracks [expr {$first + $index * $step}]]
-    switch $edge {
-      west  { set location [list [expr {double([$die xMin]) / $dbu}] [expr {double($track) / $dbu}]] }
-      east  { set location [list [expr {double([$die xMax]) / $dbu}] [expr {double($track) / $dbu}]] }
-      south { set location [list [expr {double($track) / $dbu}] [expr {double([$die yMin]) / $dbu}]] }
-      north { set location [list [expr {double($track) / $dbu}] [expr {double([$die yMax]) / $dbu}]] }
-    }
-    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
-    incr index
-  }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
 }
-
-proc ports_named {block patterns} {
-  set found {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { lappend found $name; break }
-    }
-  }
-  return $found
-}
-
-set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-lassign [dict get [dict get $::floorplan band_edges] sequencer] sequencer_left sequencer_right
-set sequencer_middle [expr {($sequencer_left + $sequencer_right) / 2.0}]
-
-# stream, west and east
-place_edge_pins $block [ports_named $block {rx_*}] west met3 $die_middle_y $dbu
-place_edge_pins $block [ports_named $block {tx_*}] east met3 $die_middle_y $dbu
-
-# AHB-Lite slave, north end of the sequencer band
-place_edge_pins $block [ports_named $block {ahb_* hclk hresetn}] north met2 $sequencer_middle $dbu
-
-# clock at the middle of the south edge, the rest over the sequencer band
-place_edge_pins $block [ports_named $block {core_clk}] south met2 $die_middle_x $dbu
-place_edge_pins $block [ports_named $block {core_rst_n xtrig_* scan_*}] south met2 $sequencer_middle $dbu
 
 set unplaced [llength [lmap bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]]} continue
   $bterm
 }]]
 if {$unplaced} {
-  utl::error FLW 914 "$unplaced ports have no pin side"
+  utl::error FLW 914 "$unplaced ports have no frozen pin"
 }

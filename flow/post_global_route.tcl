@@ -2,5 +2,4 @@
 # post_global_route.tcl    Steps on the global routes
 # ==============================================================================
 
-source [file join [file dirname [info script]] route_sram_clocks.tcl]
 source [file join [file dirname [info script]] route_antennas.tcl]

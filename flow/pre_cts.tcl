@@ -1,0 +1,6 @@
+# ==============================================================================
+# pre_cts.tcl    Steps before the clock tree
+# ==============================================================================
+
+source [file join [file dirname [info script]] tie_padding.tcl]
+source [file join [file dirname [info script]] sram_clock_gates.tcl]
