@@ -421,7 +421,9 @@ after which the SOP word is driven on the west pins. The counted match that
 brings COUNT to TARGET sets the hit and returns COUNT to 0, so the comparator
 hits on match N, 2N, 3N and so on for TARGET = N. Every other counted match
 adds 1 to COUNT, and the slot does not hit. A match that is not counted
-leaves COUNT as it is and does not hit.
+leaves COUNT as it is and does not hit. COUNT takes the value that a counted
+match leaves at edge n + 11, one edge after the hit edge, so a read may see
+the value from before it.
 
 The cases at the edges of the range are listed below.
 
