@@ -71,7 +71,8 @@
       "+test=sequencer +seed=1",
       "+test=sequencer +seed=2",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=limits +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -271,6 +271,7 @@ package trig_model_pkg;
     bit        triggered              = 0;
 
     bit        write_pending  = 0;
+    realtime   performed_at   = 0;
     bit [15:0] decision_stage = 0;
     bit [15:0] decision_out   = 0;
     bit [1:0]  xtrig_stage    = 0;
@@ -313,6 +314,7 @@ package trig_model_pkg;
       twin.latch          = latch;
       twin.triggered      = triggered;
       twin.write_pending  = write_pending;
+      twin.performed_at   = performed_at;
       twin.decision_stage = decision_stage;
       twin.decision_out   = decision_out;
       twin.xtrig_stage    = xtrig_stage;
@@ -384,6 +386,21 @@ package trig_model_pkg;
     bit [2:0]  transfer_size    = 0;
     bit [31:0] transfer_data    = 0;
     realtime   transfer_start   = 0;
+
+    // Core edges that can perform the transfer in flight. The hclk side raises
+    // the request at the earliest one hclk edge after acceptance, and the
+    // request passes two synchronizer flops, so the core acts at the third core
+    // edge from there or later. The acknowledge passes two hclk flops before
+    // the slave drives its response, so the performing edge lies at least one
+    // hclk period before the edge that drives it.
+    realtime   hclk_period      = 20.0;
+    realtime   request_from     = 0;
+    int        request_edges    = 0;
+    realtime   history_time [$];
+    realtime   perform_by       = 0;
+    int        reads_exact      = 0;
+    int        reads_free       = 0;
+    int        reads_most       = 0;
 
     function new();
       config_words = new();
@@ -709,8 +726,21 @@ package trig_model_pkg;
     function void step(realtime now, bit in_reset, bit pulsed, stream_word_t word, bit [1:0] xtrig_in);
       trig_packet decided;
       trig_branch next [$];
+      bit         candidate;
 
       edge_index++;
+      candidate = 0;
+      if (transfer_open && now >= request_from - 0.001) begin
+        request_edges++;
+        candidate = (request_edges >= 3);
+      end
+
+      // A read takes the value held before the edge that performs it
+      if (candidate && !transfer_write) begin
+        history_time.push_back(now);
+        foreach (branches[i]) branches[i].history.push_back(branches[i].readable(transfer_address));
+      end
+
       if (in_reset || pulsed) begin
         sync_first  = 0;
         sync_second = 0;
@@ -733,10 +763,11 @@ package trig_model_pkg;
         foreach (branches[i]) begin
           trig_branch b;
           b = branches[i];
-          if (b.write_pending && transfer_ctrl && now > transfer_start) begin
+          if (b.write_pending && transfer_ctrl && candidate) begin
             trig_branch performed;
             performed = b.copy();
             performed.write_pending = 0;
+            performed.performed_at  = now;
             step_branch(performed, decided, 1, transfer_data);
             next.push_back(performed);
           end
@@ -747,9 +778,6 @@ package trig_model_pkg;
         xtrig_prev = xtrig_in;
       end
 
-      if (transfer_open && !transfer_write && now > transfer_start)
-        foreach (branches[i]) branches[i].history.push_back(branches[i].readable(transfer_address));
-
       merge();
     endfunction
 
@@ -758,7 +786,12 @@ package trig_model_pkg;
       foreach (branches[i]) begin
         bit twin;
         twin = 0;
-        foreach (kept[j]) if (kept[j].same(branches[i])) twin = 1;
+        foreach (kept[j]) begin
+          if (!twin && kept[j].same(branches[i])) begin
+            twin = 1;
+            if (branches[i].performed_at < kept[j].performed_at) kept[j].performed_at = branches[i].performed_at;
+          end
+        end
         if (!twin) kept.push_back(branches[i]);
       end
       branches = kept;
@@ -814,10 +847,13 @@ package trig_model_pkg;
       transfer_data    = data;
       transfer_start   = now;
       transfer_ctrl    = write && size == 3'b010 && address == ADDR_CTRL;
+      request_from     = now + hclk_period;
+      request_edges    = 0;
+      history_time.delete();
       foreach (branches[i]) begin
         branches[i].write_pending = transfer_ctrl;
+        branches[i].performed_at  = 0;
         branches[i].history.delete();
-        if (!write) branches[i].history.push_back(branches[i].readable(address));
       end
     endfunction
 
@@ -833,6 +869,7 @@ package trig_model_pkg;
     function void close();
       transfer_open = 0;
       transfer_ctrl = 0;
+      history_time.delete();
       foreach (branches[i]) begin
         branches[i].write_pending = 0;
         branches[i].history.delete();
@@ -843,13 +880,15 @@ package trig_model_pkg;
     // Judge a completed transfer and apply its effect
     //   in_reset  the core domain was in reset, as seen from hclk, for the whole transfer
     //   uncertain a reset edge fell near the transfer, so any response is allowed
-    function string complete(bit error, bit [31:0] rdata, bit in_reset, bit uncertain);
+    //   response  the hclk edge after which the slave drove its response
+    function string complete(bit error, bit [31:0] rdata, bit in_reset, bit uncertain, realtime response);
       string     problem;
       reg_kind_e kind;
       bit [15:0] address;
       bit        word_ok;
 
-      problem = "";
+      problem    = "";
+      perform_by = response - hclk_period + 0.001;
       address = transfer_address;
       word_ok = (transfer_size == 3'b010) && (address[1:0] == 2'b00);
       kind    = trig_config::kind(address, config_words.num_mask_cmp);
@@ -883,7 +922,8 @@ package trig_model_pkg;
           if (error) begin
             problem = "CTRL write answered ERROR";
           end else begin
-            foreach (branches[i]) if (!branches[i].write_pending) kept.push_back(branches[i]);
+            foreach (branches[i])
+              if (!branches[i].write_pending && branches[i].performed_at <= perform_by) kept.push_back(branches[i]);
             if (kept.size() == 0) problem = "CTRL write answered before any core edge could perform it";
             else branches = kept;
           end
@@ -925,17 +965,33 @@ package trig_model_pkg;
         end
         REG_CTRL, REG_STATUS, REG_COUNTER, REG_TIMER: begin
           trig_branch kept [$];
+          bit [31:0]  allowed [$];
+          int         most;
+          most = 0;
           foreach (branches[i]) begin
-            bit seen;
+            bit        seen;
+            bit [31:0] own [$];
             seen = 0;
-            foreach (branches[i].history[h]) if (branches[i].history[h] == rdata) seen = 1;
+            foreach (branches[i].history[h]) begin
+              if (history_time[h] <= perform_by) begin
+                if (branches[i].history[h] == rdata) seen = 1;
+                if (!(branches[i].history[h] inside {own})) own.push_back(branches[i].history[h]);
+                if (!(branches[i].history[h] inside {allowed})) allowed.push_back(branches[i].history[h]);
+              end
+            end
+            if (own.size() > most) most = own.size();
             if (seen) kept.push_back(branches[i]);
           end
+          // Exact when each timing hypothesis left by earlier transfers allows one value
+          if (most == 1) reads_exact++;
+          else reads_free++;
+          if (most > reads_most) reads_most = most;
           if (kept.size() == 0) begin
             string values;
             values = "";
-            foreach (branches[0].history[h]) values = {values, $sformatf(" %0h", branches[0].history[h])};
-            return $sformatf("read 0x%04h = 0x%08h, values held meanwhile:%s", address, rdata, values);
+            foreach (allowed[v]) if (v < 12) values = {values, $sformatf(" %0h", allowed[v])};
+            if (allowed.size() == 0) values = " none, no core edge could perform it";
+            return $sformatf("read 0x%04h = 0x%08h, allowed:%s", address, rdata, values);
           end
           branches = kept;
         end
