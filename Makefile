@@ -4,6 +4,12 @@
 
 PROJECT_DIR := $(CURDIR)
 BUILD_DIR   := $(PROJECT_DIR)/build/trig
+DESIGN_JSON ?= design.json
+TB_DIR      ?= tb
+
+# Rev B starts from this floorplan of rev A, so its path stays the same in
+# either revision's build.
+export REVA_FLOORPLAN := $(PROJECT_DIR)/build/trig/floorplan.def
 VIEWS_DIR   := $(BUILD_DIR)/views
 LOG_DIR     := $(BUILD_DIR)/logs
 NUM_CORES   ?= 4
@@ -50,7 +56,12 @@ text_stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
 include tools/trig.mk
 include eco/revb.mk
 
-.PHONY: synth floorplan place cts grt route eco eco-margin gds views image check-floorplan clock-report clock-check equiv early ci signoff clean
+# The hand-off views of both revisions
+.DEFAULT_GOAL := all
+all: route gds views image
+	$(MAKE) --no-print-directory revb-route
+
+.PHONY: all synth floorplan place cts grt route eco eco-margin gds views image check-floorplan clock-report clock-check equiv early ci signoff clean
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -89,12 +100,17 @@ $(BUILD_DIR)/synth.v: $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIP
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-$(RESULTS_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) \
+$(RESULTS_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) $(FLOORPLAN_DEF) \
     $(call stamp,floorplan,flow/config.mk $(SDC_FILES) $(FLOORPLAN_SCRIPTS) tools/trig.mk)
 	mkdir -p $(RESULTS_DIR)
 	cp $(BUILD_DIR)/synth.v $(RESULTS_DIR)/1_2_yosys.v
 	echo "source $(SDC_FILE)" > $(RESULTS_DIR)/1_2_yosys.sdc
 	$(run_flow) do-1_synth do-floorplan
+
+# Rev A's floorplan without its standard cells, for rev B to start from
+$(REVA_FLOORPLAN): $(PROJECT_DIR)/build/trig/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/2_floorplan.odb flow/floorplan_abstract.tcl
+	LAYOUT=$< DEF_OUT=$@ $(call run_layout_script,flow/floorplan_abstract.tcl) > $(@D)/floorplan_abstract.log 2>&1 \
+	  || { tail -20 $(@D)/floorplan_abstract.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Placement and scan chains
@@ -150,6 +166,10 @@ ECO_DIR       := $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_WORK      := $(BUILD_DIR)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/timing
 RC_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RC_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+RC_RULES_typical := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+# The typical corner is written for the hand-off views only.
+export TYPICAL_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 ECO_SCRIPTS   := flow/timing_eco.tcl flow/route_layers.tcl flow/tie_padding.tcl
 
 eco: $(ECO_DIR)/6_final.odb
@@ -202,7 +222,7 @@ $(BUILD_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/gds_pins.py
 VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
 VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
                 $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
-                $(foreach corner,slow fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+                $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 views: $(VIEW_FILES)
 
 $(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
@@ -236,10 +256,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(ECO_DIR)/6_final.odb
 # The router draws no pictures, so OpenROAD renders the final DEF.
 OPENROAD := openroad
 
-image: $(BUILD_DIR)/layout.png doc/layout.png
+DOC_IMAGE ?= doc/layout.png
+image: $(BUILD_DIR)/layout.png $(DOC_IMAGE)
 
 # The README's small picture is written by the same script.
-doc/layout.png: $(BUILD_DIR)/final.def flow/layout_image.tcl
+$(DOC_IMAGE): $(BUILD_DIR)/final.def flow/layout_image.tcl
 	LAYOUT=$< IMAGE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl > $(LOG_DIR)/image_small.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/image_small.log; exit 1; }
@@ -319,16 +340,16 @@ early: $(BUILD_DIR)/trig_placed.def
 # No control output may be unknown once reset has acted, although the
 # configuration words have no reset. The kit's cell and SRAM models are read
 # where they lie.
-XCHECK_DIR   := $(PROJECT_DIR)/build/xcheck
+XCHECK_DIR   := $(BUILD_DIR)/xcheck
 CELL_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL   := $(SRAM_DIR)/verilog/$(SRAM).v
-DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_FILES  = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 xcheck:
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CELL_MODELS)/primitives.v \
 	  $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(abspath $(DESIGN_FILES)) \
-	  $(abspath tb/trig_xcheck_tb.sv) > $(XCHECK_DIR)/sources.f
+	  $(abspath $(TB_DIR)/trig_xcheck_tb.sv) > $(XCHECK_DIR)/sources.f
 	$(call run_simulator,$(XCHECK_DIR)/sources.f,trig_xcheck_tb,$(XCHECK_DIR)/xcheck.log); \
 	  status=$$?; grep -E "unknown|PASS|FAIL|rror" $(XCHECK_DIR)/xcheck.log | grep -v Reading | tail -5; exit $$status
 
@@ -362,6 +383,7 @@ signoff: route gds views image
 	$(MAKE) -o $(BUILD_DIR)/final.def clock-check SIGNOFF_PARASITICS=$(PROJECT_DIR)/build/signoff/trig/parasitics || status=1; \
 	$(MAKE) check-placed check-floorplan equiv xcheck || status=1; \
 	$(MAKE) scan-check NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v || status=1; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -373,7 +395,7 @@ clean:
 
 # The chains of a netlist are traced, shifted in the simulator and compared.
 # NETLIST may name any netlist of trig_top, the routed one included.
-SCAN_SIM_DIR := $(PROJECT_DIR)/build/scan_sim
+SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
 NETLIST      ?= $(BUILD_DIR)/trig_placed.v
 
 .PHONY: scan-check

@@ -179,16 +179,20 @@ foreach row [$block getRows] {
 
 set sram_area [expr {[llength $boxes] * [um $sram_width] * [um [expr {[lindex [lindex $boxes 0] 3] - [lindex [lindex $boxes 0] 1]}]]}]
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $sram_area}]
-# The outline is sized for 42% once the clock tree and repair are in, so the
-# placed layout may lie a few points below that, never above 43%.
+# The outline is sized for 42% at rev A and about 45% at rev B once the clock
+# tree and repair are in (UTILIZATION_TARGET), so the placed layout may lie a
+# few points below the target, never more than a point above it. At rev A each
+# band is also held to its limit with rev B's 8% more cells.
+set target      $::env(UTILIZATION_TARGET)
 set utilization [expr {100.0 * $total_cells / $free_area}]
-result [expr {$utilization <= 43.0 && $utilization >= 36.0}] utilization \
-  [format "%.1f%% of the core less the SRAMs (%.0f of %.0f um2), target 42 at the outline" \
-    $utilization $total_cells $free_area]
+result [expr {$utilization <= $target + 1.0 && $utilization >= $target - 6.0}] utilization \
+  [format "%.1f%% of the core less the SRAMs (%.0f of %.0f um2), target %s at the outline" \
+    $utilization $total_cells $free_area $target]
 
+set growth [expr {$::env(REVISION) eq "a" ? 1.08 : 1.0}]
 foreach band {west comparator sequencer east} {
   set share [expr {100.0 * [dict get $cell_area $band] / [dict get $row_area $band]}]
-  set revb  [expr {1.08 * $share}]
+  set revb  [expr {$growth * $share}]
   result [expr {$revb <= 60.0}] "band_$band" \
     [format "%.1f%% of its rows, %.1f%% at rev B, limit 60 (%.0f um2 cells)" $share $revb [dict get $cell_area $band]]
 }

@@ -37,8 +37,18 @@ export FAST_LIB_FILES      = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Rev A takes the frozen outline, SRAM places and pins from
+# frozen_floorplan.tcl. Rev B starts from rev A's floorplan database, written
+# without its standard cells, and keeps all of it.
+export REVISION           ?= a
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+ifeq ($(REVISION),b)
+export FLOORPLAN_DEF       = $(REVA_FLOORPLAN)
+export UTILIZATION_TARGET  = 45
+else
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
+export UTILIZATION_TARGET  = 42
+endif
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACE_HALO    = 10 10
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl

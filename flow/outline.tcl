@@ -17,8 +17,11 @@ proc to_microns {values} {
   return [lmap value $values { expr {double($value) / $::frozen_dbu} }]
 }
 
-set ::env(DIE_AREA)  [to_microns $::frozen_die]
-set ::env(CORE_AREA) [to_microns $::frozen_core]
+# Rev B reads the same outline from rev A's floorplan database instead.
+if {![info exists ::env(FLOORPLAN_DEF)]} {
+  set ::env(DIE_AREA)  [to_microns $::frozen_die]
+  set ::env(CORE_AREA) [to_microns $::frozen_core]
+}
 
 # ------------------------------------------------------------------------------
 # Measured cell area
@@ -55,10 +58,10 @@ set grown [expr {$cell_area * (1.0 + $::env(REPAIR_GROWTH) / 100.0)}]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_share  [expr {double([$tap_master getWidth]) / $dbu / 28.0}]
 
-lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
+lassign [to_microns $::frozen_core] core_x1 core_y1 core_x2 core_y2
 set free_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $sram_area}]
 utl::info FLW 903 [format "cell area %.0f um2 with scan, %.0f um2 with %.0f%% growth, SRAMs %.0f um2" \
   $cell_area $grown $::env(REPAIR_GROWTH) $sram_area]
 utl::info FLW 904 [format "frozen core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%% (est.)" \
-  [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] {*}[lrange $::env(DIE_AREA) 2 3] \
+  [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] {*}[lrange [to_microns $::frozen_die] 2 3] \
   [expr {100.0 * ($grown / $free_area + $tap_share)}]]
