@@ -24,3 +24,10 @@ r12_routed_timing_eco,6d93d9d + work tree,sign-off timing (routed),-0.799,-5.439
 r12_routed_timing_eco,6d93d9d + work tree,timing ECO,0.762,0.000,0.129,,0,464330
 r12_routed_timing_eco,6d93d9d + work tree,sign-off timing,0.922,0.000,0.111,,,464330
 r13_signoff_after_eco,5d57d9d,sign-off (whole),0.922,0.000,0.111,0,0,447822
+r14_port_clocks,fb6ea79 + work tree,clock tree,1.105,0.000,0.150,,,
+r14_port_clocks,fb6ea79 + work tree,global route,0.41,0.00,,0,,
+r14_port_clocks,fb6ea79 + work tree,timing ECO,0.846,0.000,0.118,,0,
+r14_port_clocks,fb6ea79 + work tree,sign-off (layout groups),0.882,0.000,0.107,0,0,439177
+r16_signoff_rev_a,c3167f8,sign-off (whole),0.882,0.000,0.107,0,0,439177
+r17_rev_b_layout,c3167f8,placement,,,,,,
+r17_rev_b_layout,c3167f8,timing ECO,1.192,0.000,0.112,,0,

@@ -1,0 +1,169 @@
+.. ==============================================================================
+.. integration.rst    Chip integration notes for both revisions
+.. ==============================================================================
+
+=====================================
+Sabang-TRIG chip integration notes
+=====================================
+
+1. Block
+========
+
+Sabang-TRIG is delivered as one hard block, ``trig_top``, in sky130hd, in two
+revisions with the same outline and pins. Rev A has no counted comparators,
+and rev B adds two in the reserved register block (interface specification,
+section 9). The chip places two instances of one revision, one for each link
+direction. The die is 2,282.06 x 1,044.48 um, with the long side west to east.
+The link decoder abuts the west edge and the capture writer the east edge, so
+the stream ports need no routing channel. The AHB-Lite slave faces the fabric
+on the north edge, and clock, reset, test and cross-trigger ports lie on the
+south edge.
+
+The block uses met1 to met5. Its supply grid ends in met4 and met5 straps at
+all four edges, which the chip grid and the abutting blocks continue.
+
+2. Views
+========
+
+``make`` builds the views of both revisions. They are listed below, with REV
+standing for ``trig`` (rev A) or ``trig_revb`` (rev B).
+
+=========================================== =====================================================
+File under ``build/REV/``                   Contents
+=========================================== =====================================================
+``final.gds``                               layout with the SRAMs, pin shapes on the drawing layer
+``views/trig_top.lef``                      abstract with pins and obstructions
+``views/trig_top.v``                        netlist with scan chains and clock trees
+``views/trig_top_slow.lib``                 timing model, ss 1.60 V 100 C, max RC
+``views/trig_top_typical.lib``              timing model, tt 1.80 V 25 C, nominal RC
+``views/trig_top_fast.lib``                 timing model, ff 1.95 V -40 C, min RC
+``views/trig_top_CORNER.spef``              parasitics of each of the three corners
+``views/trig_top_func.sdc``                 constraints of the functional mode
+``views/trig_top_shift.sdc``                constraints of scan shift
+=========================================== =====================================================
+
+Each timing model is written in a session that holds its corner alone, from
+constraints without ``set_driving_cell``. The written constraints name the
+register at the mean clock arrival of the block's own layout.
+
+3. Pins
+=======
+
+Every signal pin is fixed at rev A freeze, and rev B's pins are identical in
+layer, edge, place and order. The groups are listed below. Positions are
+the pin centres along the edge, from the die's lower left corner, and pins of
+a group stand in name order.
+
+====== ====== ================================== ================== ===========
+Edge   Layer  Ports                              Span (um)          Pitch (um)
+====== ====== ================================== ================== ===========
+west   met3   ``rx_*`` (46)                      y 460.70 to 583.10 2.72
+east   met3   ``tx_*`` (62)                      y 438.94 to 604.86 2.72
+north  met2   ``ahb_*`` (90), ``hclk``,          x 1,580.33 to      1.84
+              ``hresetn``                        1,747.77
+south  met2   ``core_clk``                       x 1,141.03         --
+south  met2   ``core_rst_n``, ``scan_*`` (10),   x 1,651.17 to      1.84
+              ``xtrig_in[1:0]``,                 1,676.93
+              ``xtrig_out[1:0]``
+====== ====== ================================== ================== ===========
+
+The exact shapes stand in the LEF abstract. ``rx_*`` and ``tx_*`` face each
+other at the same height, so two abutting blocks of the link path line up.
+
+4. Supplies
+===========
+
+The supplies are ``VDD`` (1.8 V) and ``VSS``. The straps are 1.60 um wide and
+reach the die edge, where each end is a pin. Their places are listed below.
+
+====== ===== ================ ======================== ==========
+Layer  Net   Direction        First centre (um)        Pitch (um)
+====== ===== ================ ======================== ==========
+met4   VSS   vertical         x 23.92                  27.60
+met4   VDD   vertical         x 37.72                  27.60
+met5   VDD   horizontal       y 5.27                   27.60
+met5   VSS   horizontal       y 19.07                  27.60
+====== ===== ================ ======================== ==========
+
+The met4 strap ends on the north and south edges carry the supply, since the
+west and east neighbours abut. The static drop of 2% of the supply on each
+rail is the specification's limit for the block as a flat level. The sign-off
+drop analysis fed the block at those strap ends only, with 5 mW for each SRAM.
+The drop used is listed in the README's table of results. A chip grid that
+feeds the block through its own drop must count that drop against the same
+limit, because the two add.
+
+5. Clocks
+=========
+
+The block has two clocks, each from its own port. They are listed below.
+
+============ ====================== ================== =====================================================
+Clock        Period                 Source             Notes
+============ ====================== ================== =====================================================
+``core_clk`` 13.333 ns (75 MHz)     chip clock, shared core_clk's low phase at the pin must be at least 5.7 ns,
+                                    by both instances  because the SRAM ports precharge in it (duty cycle
+                                                       at most 57% high)
+``hclk``     20 ns (50 MHz)         fabric clock       asynchronous to core_clk
+============ ====================== ================== =====================================================
+
+Both instances must take core_clk from one source, because the cross-trigger
+is synchronous to it. The insertion delay of core_clk is about 3.3 ns at the
+slow corner and that of hclk is balanced to it. The port budgets count from
+the mean clock arrival at the port registers, so the chip's clock tree should
+reach both instances and their neighbours with the same latency. In scan shift
+the tester drives both clock ports at 25 MHz in phase.
+
+6. Resets
+=========
+
+The resets are listed below, with their minimum lengths (interface
+specification, section 7).
+
+============== ================ ============== ================================================================
+Port           Active           Minimum length Behaviour
+============== ================ ============== ================================================================
+``core_rst_n`` low, async       160 ns         asserted asynchronously, released through the block's
+               assertion                       synchronizer, with both clocks running
+``hresetn``    low, released    160 ns         AHB practice, a transfer is accepted in the first hclk cycle
+               on hclk                         after it rises
+============== ================ ============== ================================================================
+
+The resets may be asserted together or apart. With ``scan_mode`` high the
+block's reset synchronizers are bypassed.
+
+7. Cross-trigger
+================
+
+``xtrig_out[1:0]`` of each instance is wired to ``xtrig_in[1:0]`` of the
+other. Both are synchronous to core_clk, with 7.3 ns budgets in and out. An
+instance drives ``xtrig_out`` within 6.03 ns of its mean clock arrival (the
+period less the 7.3 ns output budget), and the other accepts ``xtrig_in`` up
+to 7.3 ns after its own, so the wire across the die and its buffers get
+1.27 ns less the clock skew between the two instances. A pulse lasts one core
+cycle and is latched by the receiving instance while it is armed.
+
+8. Timing views and corners
+===========================
+
+The block is signed off at ss 1.60 V 100 C for setup and at ff 1.95 V -40 C
+for hold, with 5% on-chip variation, in the modes ``func`` and ``shift``. The
+timing models cover the three corners of section 2. The functional mode holds
+``scan_en`` and ``scan_mode`` at 0.
+
+9. Estimates
+============
+
+The SRAM macro has a typical Liberty only. The figures below rest on it and
+are estimates.
+
+======================================== ===============================================================
+Figure                                   Basis
+======================================== ===============================================================
+SRAM read, A to V and port 0 read paths  Liberty delay derated by 15.1 to the slow-corner SPICE estimate
+                                         with array wiring (Sabang-TRIG specification, section 4.2)
+SRAM input setup and hold                typical Liberty, derated by 10%
+SRAM precharge, minimum high pulse       SPICE estimate (specification, section 4.2)
+SRAM power                               typical Liberty at every corner
+block power                              sign-off power on the workload run, typical corner
+======================================== ===============================================================
