@@ -133,7 +133,7 @@ foreach master $macro_masters {
         puts [format "%-44s %-6s %10.3f %10.3f %5d %10.3f" [get_full_name $pin] $corner $pin_rise $pin_fall \
           [llength $registers] $high]
         result [expr {$high <= $read_skew}] "sram $name $corner" \
-          [format "read starts %.3f ns after the latest capture register's edge, limit %.1f" $high $read_skew]
+          [format "read starts %.3f ns after the earliest capture register's edge, limit %.1f" $high $read_skew]
       }
     }
   }

@@ -56,6 +56,36 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM port clock taps
+# ------------------------------------------------------------------------------
+
+# The tree balances each port clock inverter's input with the registers, but
+# the inverter and the clock gate behind it add about 0.4 ns at the slow
+# corner, one leaf buffer's delay, so a port clock fell up to 0.35 ns after its
+# capture registers (run r17). Each inverter therefore takes its clock from
+# the net that feeds its leaf buffer, one level up the tree.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port {0 1} {
+    set gate     [driver_of [[$inst findITerm clk$port] getNet]]
+    set inverter [driver_of [[$gate findITerm CLK] getNet]]
+    set input    [$inverter findITerm A]
+    set leaf     [driver_of [$input getNet]]
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL" || [$leaf findITerm X] eq "NULL"} {
+      utl::warn FLW 944 "the port clock inverter of [$inst getName]/clk$port has no leaf buffer above it"
+      continue
+    }
+    set upper [[$leaf findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    incr moved
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 945 "$moved SRAM port clock inverters moved one tree level up"
+
+# ------------------------------------------------------------------------------
 # SRAM input buffers
 # ------------------------------------------------------------------------------
 
