@@ -18,22 +18,23 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # The combiner SRAMs have a typical view only, so their early delays carry
 # 10%. Their late read delay is scaled to the slow-corner SPICE estimate with
-# array wiring, 5.92 ns from the falling clock edge against the Liberty's
-# 0.392 ns at the same load (run sram_read), so the read paths are signed off
-# against that estimate and not against the typical view.
+# array wiring, 5.99 ns from the falling clock edge to the sense enable and on
+# to the pins, against the Liberty's 0.392 ns at the same load (run
+# sram_port_clock). The read paths are thus signed off against that estimate
+# and not against the typical view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
-set_timing_derate -late 15.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_timing_derate -late 15.30 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
 # The macro precharges while its clock is high, and the precharge took up to
-# 5.33 ns at the slow corner with array wiring in the SPICE estimate (run
-# sram_read). Each port clock is core_clk inverted, so this bounds core_clk's
-# low phase at every macro pin.
+# 5.62 ns at the slow corner with array wiring in the SPICE estimate (run
+# sram_port_clock). Each port clock is core_clk inverted, so this bounds
+# core_clk's low phase at every macro pin.
 set sram_cells [get_cells -filter "ref_name == sky130_sram_1kbyte_1rw1r_8x1024_8" *]
-set_min_pulse_width -high 5.40 [get_pins -of_objects $sram_cells -filter "name =~ clk*"]
+set_min_pulse_width -high 5.65 [get_pins -of_objects $sram_cells -filter "name =~ clk*"]
 
 # ------------------------------------------------------------------------------
 # Transition limit

@@ -6,8 +6,9 @@
 Sabang-TRIG design review
 =========================
 
-Every fault found in the plan's two reviews (R1 to R11, then S1 to S6) and while
-the specification was written (O1) is listed below, with its fix, now in the
+Every fault found in the plan's two reviews (R1 to R11, then S1 to S6), while
+the specification was written (O1), and in the review of the SRAM port clocks
+after rev A freeze (P1 to P4) is listed below, with its fix, now in the
 Sabang-TRIG specification or the interface specification, and the test or run
 that covers it.
 
@@ -36,12 +37,14 @@ R4  A reset on one side of the bridge cleared the  serious  Payload and read-dat
 R5  The comparator band, 350 um wide, held about   serious  Each band sized from its own cell area to at   placement run: per-band utilization
     57% of the cells and reached 70% at rev A and           most 60% at rev B (specification 7.2).         script and congestion map
     77% at rev B.
-R6  The half-cycle SRAM read had no slow-corner    serious  V registers at the read pins, every read       sign-off timing report of the A to V
-    margin. The Liberty is typical only, and a              figure marked as an estimate, and the          paths, and the SPICE estimate of
-    related macro's files slow its read about 13            slow-corner read from the SPICE netlist to be  the read (run sram_read), which
-    times at 100 C.                                         recorded against the margin (specification     misses once array wiring is
-                                                            4.2). The useful skew first chosen here was    counted: open
-                                                            withdrawn (S1).
+R6  The half-cycle SRAM read had no slow-corner    serious  V registers at the read pins, every read       SPICE estimate of the read (runs
+    margin. The Liberty is typical only, and a              figure marked as an estimate, and the          sram_read and sram_port_clock), and
+    related macro's files slow its read about 13            slow-corner read estimated from the SPICE      sign-off timing of the A to V paths
+    times at 100 C.                                         netlist. That estimate missed the half cycle   with the read derate of P4
+                                                            once array wiring was counted, so each SRAM
+                                                            port now has its own gated, inverted clock
+                                                            and a whole cycle to read (specification
+                                                            4.2).
 R7  The stage map ended the buffer writes at stage minor    Words numbered from the SOP word, and X loaded header run (every SOP lane without
     6 while byte 19 of a packet starting in lane 1          from the buffer merged with I (specification   idle cycles)
     to 3 was still in I, so 1 to 3 header bytes             3.1).
@@ -62,11 +65,11 @@ R11 Counting a 4 ns insertion delay into the       minor    Port budgets count f
     cross-trigger output budget left 0.15 ns.               at the port registers, and the timing table    paths
                                                             lists the port paths (specification 10). No
                                                             limit changed.
-S1  An SRAM clocked 1.5 ns early makes its read    serious  No useful skew. V and the port 0 read          clock check on the sign-off
-    data unknown 1 ns after its next rising edge,           registers are clocked no later than their      parasitics (SRAM clock pin against
-    0.5 ns before V samples it, while timing                SRAM, and the read must fit in the low phase   its capture registers, both
-    analysis counts the skew as slack.                      (specification 4.2, 9).                        corners), and sign-off timing of
-                                                                                                           the A to V paths
+S1  An SRAM clocked 1.5 ns early makes its read    serious  No useful skew. With the port clocks of P2,    clock check on the sign-off
+    data unknown 1 ns after its next rising edge,           the data hold until the pulse half a cycle     parasitics (each port clock is
+    0.5 ns before V samples it, while timing                after V samples, and the read may start at     core_clk inverted, and its read
+    analysis counts the skew as slack.                      most 0.3 ns after V's clock edge               starts at most 0.3 ns after its
+                                                            (specification 4.2, 9).                        capture registers' edge)
 S2  The core reset reached the AHB response and    serious  The hclk side sees the core reset through two  resets run (each reset alone and
     state flops asynchronously, so a reset edge             flops on both edges and ends transfers with    together, at the minimum length, in
     inside their setup window could corrupt                 ERROR meanwhile. The core side needs no view   each cycle of a transfer)
@@ -98,4 +101,23 @@ O1  With two window buffers and SOPs in cycles 0,  serious  Three window buffers
     descriptor into the first packet's buffer at            SOP after its own, which writes first at edge
     edge 8, one edge before that window is sampled          11 or later (specification 3.3).
     at edge 9.
+P1  At tt with array wiring the second read        serious  None in the clocking, since the sense enable   SPICE run sram_port_clock (tt, ss
+    returned the first word, because the sense              is self-timed from the falling edge. The case  and ff, with and without wiring,
+    amplifier still held its last decision when it          is rerun at every corner after a park and      both ports, both bit directions):
+    was enabled. A parked port discharges its bit           stays an open risk of the macro until every    open where a case reads the old
+    lines further.                                          case returns the new word (specification 4.2). word
+P2  A port parked low after an access keeps its    serious  One pulse with the select off in the cycle     assertions port0_parked,
+    row open, so a later port 0 write into that             after each access's data are sampled, and the  port1_parked, port0_reset and
+    row fights the port 1 access device, and at             gates held open with the selects off during    port1_reset in every bench run and
+    power-up about half the ports park selected.            core reset (specification 4.2).                the resets runs, and the SPICE case
+                                                                                                           of a port 0 write into the row
+                                                                                                           that port 1 read last
+P3  Nothing bounded the macro clock's high phase,  minor    A minimum high pulse width on every macro      sign-off pulse-width check
+    on which the precharge now rests (1.33 ns               clock pin from the precharge estimate, and
+    left at ss before uncertainty and duty-cycle            core_clk's duty-cycle limit in the
+    distortion).                                            integration notes (specification 4.2).
+P4  A read derate taken at tt (about 6) reports    minor    A late derate on the macro's cell delays from  sign-off timing of the A to V and
+    the slow-corner read 3.6 ns short.                      the slow-corner read with wiring over the      port 0 read paths
+                                                            Liberty's arc at the same load (specification
+                                                            4.2).
 === ============================================== ======== ============================================== ====================================

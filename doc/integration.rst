@@ -101,9 +101,9 @@ The block has two clocks, each from its own port. They are listed below.
 ============ ====================== ================== =====================================================
 Clock        Period                 Source             Notes
 ============ ====================== ================== =====================================================
-``core_clk`` 13.333 ns (75 MHz)     chip clock, shared core_clk's low phase at the pin must be at least 5.7 ns,
+``core_clk`` 13.333 ns (75 MHz)     chip clock, shared core_clk's low phase at the pin must be at least 6.1 ns,
                                     by both instances  because the SRAM ports precharge in it (duty cycle
-                                                       at most 57% high)
+                                                       at most 54% high)
 ``hclk``     20 ns (50 MHz)         fabric clock       asynchronous to core_clk
 ============ ====================== ================== =====================================================
 
@@ -160,7 +160,7 @@ are estimates.
 ======================================== ===============================================================
 Figure                                   Basis
 ======================================== ===============================================================
-SRAM read, A to V and port 0 read paths  Liberty delay derated by 15.1 to the slow-corner SPICE estimate
+SRAM read, A to V and port 0 read paths  Liberty delay derated by 15.3 to the slow-corner SPICE estimate
                                          with array wiring (Sabang-TRIG specification, section 4.2)
 SRAM input setup and hold                typical Liberty, derated by 10%
 SRAM precharge, minimum high pulse       SPICE estimate (specification, section 4.2)

@@ -198,6 +198,11 @@ cdout17 dout1_7 0 {cload}
 + v(wl_en1) v(s_en1) v(p_en_bar1) v(rbl_bl1) v(rbl_wl1)
 + v(wl_1_42) v(wl_1_85) v(a1_3) v(xaddress1.dec_out_85)
 + v(bl_1_5) v(br_1_5) v(bl_1_13) v(br_1_13)
++ v(xdata1.bl_out_0) v(xdata1.br_out_0) v(xdata1.bl_out_1) v(xdata1.br_out_1)
++ v(xdata1.xsense_amp_array1.xsa_d0.dint) v(xdata1.xsense_amp_array1.xsa_d0.dint_bar)
++ v(xdata1.xsense_amp_array1.xsa_d1.dint) v(xdata1.xsense_amp_array1.xsa_d1.dint_bar)
++ v(xcontrol1.cs) v(xcontrol1.rbl_bl_delay) v(xcontrol1.gated_clk_bar)
++ v(xcell_r42_c5.q) v(xcell_r42_c13.q) v(xcell_r85_c5.q) v(xcell_r85_c13.q)
 
 .options klu
 .tran 10p {tstop}
@@ -209,6 +214,38 @@ cdout17 dout1_7 0 {cload}
 .meas tran c1_fall_to_dout3 trig v(clk1) val={half} fall=1 targ v(dout1_3) val={half} rise=1
 .meas tran c1_fall_to_dout4 trig v(clk1) val={half} fall=1 targ v(dout1_4) val={half} rise=1
 .meas tran c1_fall_to_dout6 trig v(clk1) val={half} fall=1 targ v(dout1_6) val={half} rise=1
+
+* Steps of the cycle 1 read
+.meas tran c1_fall_to_wordline trig v(clk1) val={half} fall=1 targ v(wl_1_42) val={half} rise=1 td={start}
+.meas tran c1_fall_to_replica  trig v(clk1) val={half} fall=1 targ v(rbl_bl1) val={half} fall=1 td={start}
+.meas tran c1_level_cs   find v(xcontrol1.cs) at={start+period/2}
+.meas tran c1_level_bl5  find v(bl_1_5)  at={start+period/2}
+.meas tran c1_level_br5  find v(br_1_5)  at={start+period/2}
+.meas tran c1_level_bl13 find v(bl_1_13) at={start+period/2}
+.meas tran c1_level_br13 find v(br_1_13) at={start+period/2}
+.meas tran c1_level_max_s_en max v(s_en1) from={start+period/2} to={cycle2}
+.meas tran c1_level_max_dout1 max v(dout1_1) from={start+period/2} to={cycle2}
+.meas tran c1_rise_to_precharge_end trig v(clk1) val={half} rise=1 targ v(p_en_bar1) val={half} rise=1 td={start}
+.meas tran c1_fall_to_s_en trig v(clk1) val={half} fall=1 targ v(s_en1) val={half} rise=1 td={start}
+.meas tran c1_level_rbl find v(rbl_bl1) at={start+period/2}
+
+* Sense amplifier of bit 1 at the first rising edge, as the operating point
+* left it, and the sense amplifiers and column mux outputs of bits 0 and 1
+* when the sense enable rises
+.meas tran c1_level_start_dint1 find v(xdata1.xsense_amp_array1.xsa_d1.dint) at={start}
+.meas tran c1_level_start_dint_bar1 find v(xdata1.xsense_amp_array1.xsa_d1.dint_bar) at={start}
+.meas tran c1_level_dint1 find v(xdata1.xsense_amp_array1.xsa_d1.dint) when v(s_en1)={half} rise=1 td={start}
+.meas tran c1_level_dint_bar1 find v(xdata1.xsense_amp_array1.xsa_d1.dint_bar) when v(s_en1)={half} rise=1 td={start}
+.meas tran c1_level_bl_out1 find v(xdata1.bl_out_1) when v(s_en1)={half} rise=1 td={start}
+.meas tran c1_level_br_out1 find v(xdata1.br_out_1) when v(s_en1)={half} rise=1 td={start}
+.meas tran c2_level_dint0 find v(xdata1.xsense_amp_array1.xsa_d0.dint) when v(s_en1)={half} rise=1 td={start+1.5*period}
+.meas tran c2_level_dint_bar0 find v(xdata1.xsense_amp_array1.xsa_d0.dint_bar) when v(s_en1)={half} rise=1 td={start+1.5*period}
+.meas tran c2_level_bl_out0 find v(xdata1.bl_out_0) when v(s_en1)={half} rise=1 td={start+1.5*period}
+.meas tran c2_level_br_out0 find v(xdata1.br_out_0) when v(s_en1)={half} rise=1 td={start+1.5*period}
+.meas tran c2_level_dint1 find v(xdata1.xsense_amp_array1.xsa_d1.dint) when v(s_en1)={half} rise=1 td={start+1.5*period}
+.meas tran c2_level_dint_bar1 find v(xdata1.xsense_amp_array1.xsa_d1.dint_bar) when v(s_en1)={half} rise=1 td={start+1.5*period}
+.meas tran c2_level_bl_out1 find v(xdata1.bl_out_1) when v(s_en1)={half} rise=1 td={start+1.5*period}
+.meas tran c2_level_br_out1 find v(xdata1.br_out_1) when v(s_en1)={half} rise=1 td={start+1.5*period}
 
 * ------------------------------------------------------------------------------
 * Cycle 2, word 685 = 0xa5
