@@ -69,8 +69,11 @@ export CHANNEL_DENSITY     = 20
 # ------------------------------------------------------------------------------
 
 # Uniform density without the routability mode, which swells cells in crowded
-# bins and packs the rest of a band around them.
-export PLACE_DENSITY          = 0.50
+# bins and packs the rest of a band around them. The target is the bands'
+# limit of 60%. At 0.50, below the comparator band's own 52 to 55%, global
+# placement pushed the band's cells into the column channels and their mouths,
+# and rev B's global route overflowed (run r19).
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 

@@ -19,6 +19,7 @@ proc to_dbu {microns dbu} { return [expr {int(round($microns * $dbu))}] }
 # comparator band.
 set placed {}
 set south_srams {}
+set north_srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {![regexp {.*\[(\d+)\\?\]} [$inst getName] -> group] || ![dict exists $::frozen_macros $group]} {
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   lappend placed $group
 
   lassign [dict get $::frozen_macros $group] name x y orient
-  if {$group % 2 == 0} { lappend south_srams $inst }
+  if {$group % 2 == 0} { lappend south_srams $inst } else { lappend north_srams $inst }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -73,6 +74,25 @@ foreach inst $south_srams {
 foreach inst $south_srams {
   set box      [$inst getBBox]
   set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $north_y]
+  $blockage setSoft
+  $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+}
+
+# The channels between each column and the core edge carry the port 0 access
+# of its SRAMs and, at column B, wires between the comparator and sequencer
+# bands. Rev B's counted comparators spilled about 500 cells into column B's
+# edge channels, and global routing overflowed beside them (run r19), so these
+# channels are held to the same low density during global placement.
+set core [$block getCoreArea]
+foreach inst $south_srams {
+  set box      [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+  $blockage setSoft
+  $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+}
+foreach inst $north_srams {
+  set box      [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
   $blockage setSoft
   $blockage setMaxDensity $::env(CHANNEL_DENSITY)
 }
