@@ -31,3 +31,6 @@ r14_port_clocks,fb6ea79 + work tree,sign-off (layout groups),0.882,0.000,0.107,0
 r16_signoff_rev_a,c3167f8,sign-off (whole),0.882,0.000,0.107,0,0,439177
 r17_rev_b_layout,c3167f8,placement,,,,,,
 r17_rev_b_layout,c3167f8,timing ECO,1.192,0.000,0.112,,0,
+r19_rev_b_overflow,a91286a + work tree,global route (failed),,,,9737,,
+r20_signoff_both,ec1a5d4 rev A,sign-off (whole),0.722,0.000,0.107,0,0,433277
+r20_signoff_both,ec1a5d4 rev B,sign-off (whole),1.068,0.000,-0.004,0,0,462402
