@@ -6,12 +6,16 @@ SYNTHESIS    = gatesyn
 LAYOUT_TOOL  = /usr/local/bin/laypnr
 SYNTH_SCRIPT = tools/synth.tcl
 
+# Synthesis and layout repeat exactly only at a fixed thread count, so they
+# run on 8 threads whatever NUM_CORES says; NUM_CORES sets the other steps.
+TOOL_THREADS = 8
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
 define run_synthesis
-	env RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SYNTH_NETLIST=$@ \
+	env NUM_CORES=$(TOOL_THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SYNTH_NETLIST=$@ \
 	    SLOW_LIB=$(firstword $(SLOW_LIB_FILES)) SRAM_LIB=$(VIEWS_DIR)/$(SRAM).lib \
 	    TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(VIEWS_DIR)/$(SRAM).lef \
 	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
@@ -31,10 +35,10 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_f
 # their do- targets, since the project's own rules decide what is out of date.
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-             OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES)
+             OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOOL_THREADS)
 
 # One script in a session of its own, on the layout tool's database.
-run_layout_script = $(LAYOUT_TOOL) -no_init -threads $(NUM_CORES) -exit $(1)
+run_layout_script = $(LAYOUT_TOOL) -no_init -threads $(TOOL_THREADS) -exit $(1)
 
 # The tree builder spends skew on setup unless a limit binds it, and the tree
 # is to be balanced, with no useful skew.
