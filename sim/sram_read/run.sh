@@ -427,6 +427,17 @@ END
     fi
     if [ $deck = sram_port_clock ]; then
         write_schedule "$vsupply" "$folder"
+
+        # The ff operating point did not converge in runs of 29 and 70
+        # minutes (run sram_port_clock), so at ff the transient starts from
+        # the starting values of cells.ic without one (uic): every other node
+        # starts at 0 V and settles in the set-up access of cycle 0, which is
+        # not reported.
+        if [ "$process" = ff ]; then
+            echo ".tran 10p {tstop} 0 50p uic" > "$folder/tran.spice"
+        else
+            echo ".tran 10p {tstop} 0 50p" > "$folder/tran.spice"
+        fi
     fi
 
     # The ngbehavior and nomodcheck settings replace the kit's spinit, and one
@@ -491,9 +502,17 @@ if [ ${#reported[@]} -eq 0 ]; then
     exit 1
 fi
 
-# Names are taken from the checks of the first corner, or from the rev A deck.
+# Names are taken from the checks of the first corner that has them, or from
+# the rev A deck.
 if [ $deck = sram_port_clock ]; then
-    names=$(awk '$1 == "meas" {print $3}' "$build/${reported[0]}/measures.cir")
+    names=""
+    for corner in "${reported[@]}"; do
+        if [ -f "$build/$corner/measures.cir" ]; then
+            names=$(awk '$1 == "meas" {print $3}' "$build/$corner/measures.cir")
+            break
+        fi
+    done
+    [ -n "$names" ] || { echo "no corner has its measurements in $build" >&2; exit 1; }
 else
     names=$(grep -o '^\.meas tran [a-z0-9_]*' "$here/$deck.spice" | awk '{print $3}')
 fi

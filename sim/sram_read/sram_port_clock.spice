@@ -251,7 +251,8 @@ cdout17 dout1_7 0 {cload}
 * ------------------------------------------------------------------------------
 * The step is limited to 50 ps, five times the earlier run's, because the
 * schedule spans 19 cycles. Edges are still resolved by the time-step control.
+* The .tran line is written by run.sh for each corner (tran.spice).
 .options klu
-.tran 10p {tstop} 0 50p
+.include tran.spice
 
 .end
