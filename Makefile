@@ -34,7 +34,7 @@ FLOORPLAN_SCRIPTS := flow/frozen_floorplan.tcl flow/outline.tcl flow/floorplan.t
                      flow/pdn.tcl flow/supply_pins.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/channel_release.tcl
 CTS_SCRIPTS       := flow/pre_cts.tcl flow/tie_padding.tcl flow/sram_clock_gates.tcl flow/sram_pins.tcl \
-                     flow/cts_repair.tcl
+                     flow/crossing_hold.tcl flow/cts_repair.tcl
 ROUTE_SCRIPTS     := flow/tie_padding.tcl flow/route_layers.tcl flow/post_global_route.tcl \
                      flow/route_antennas.tcl
 
@@ -170,7 +170,8 @@ RC_RULES_typical := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # The typical corner is written for the hand-off views only.
 export TYPICAL_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
-ECO_SCRIPTS   := flow/timing_eco.tcl flow/route_layers.tcl flow/tie_padding.tcl
+ECO_SCRIPTS   := flow/timing_eco.tcl flow/route_layers.tcl flow/tie_padding.tcl flow/clock_split.tcl \
+                 flow/crossing_hold.tcl
 
 eco: $(ECO_DIR)/6_final.odb
 
@@ -179,9 +180,10 @@ $(ECO_DIR)/6_1_fill.odb: $(RESULTS_DIR)/6_final.odb \
 	mkdir -p $(ECO_DIR) $(LOG_DIR)
 	rm -f $@
 	LAYOUT=$< ECO_OUT=$@ ECO_WORK=$(ECO_WORK) SLOW_RC_RULES=$(RC_RULES_slow) FAST_RC_RULES=$(RC_RULES_fast) \
+	  TYPICAL_RC_RULES=$(RC_RULES_typical) \
 	  $(call run_layout_script,flow/timing_eco.tcl) > $(LOG_DIR)/timing_eco.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/timing_eco.log; exit 1; }
-	grep -E "FLW-096" $(LOG_DIR)/timing_eco.log
+	grep -E "FLW-09(6|7)" $(LOG_DIR)/timing_eco.log
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_DIR)/6_1_fill.sdc
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_1_fill.odb
@@ -192,11 +194,16 @@ $(BUILD_DIR)/final.def: $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.def $@
 
 # The repair's own extraction against the sign-off's, on the final layout, for
-# the setup margin that the repair aims for.
+# the setup and hold margins that the repair aims for.
 eco-margin: $(ECO_DIR)/6_final.odb
-	LAYOUT=$< ECO_SPEF=$(ECO_WORK)/eco_slow.spef SIGNOFF_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
-	  $(call run_layout_script,flow/eco_margin.tcl) > $(LOG_DIR)/eco_margin.log 2>&1; \
-	  status=$$?; grep -E "^(endpoints|ECO)" $(LOG_DIR)/eco_margin.log; exit $$status
+	LAYOUT=$< MARGIN=setup LIB_FILES="$(SLOW_LIB_FILES)" ECO_SPEF=$(ECO_WORK)/eco_slow.spef \
+	  SIGNOFF_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
+	  $(call run_layout_script,flow/eco_margin.tcl) > $(LOG_DIR)/eco_margin_setup.log 2>&1; \
+	  status=$$?; grep -E "^(endpoints|ECO)" $(LOG_DIR)/eco_margin_setup.log; [ $$status -eq 0 ]
+	LAYOUT=$< MARGIN=hold LIB_FILES="$(FAST_LIB_FILES)" ECO_SPEF=$(ECO_WORK)/eco_fast.spef \
+	  SIGNOFF_SPEF=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef \
+	  $(call run_layout_script,flow/eco_margin.tcl) > $(LOG_DIR)/eco_margin_hold.log 2>&1; \
+	  status=$$?; grep -E "^(endpoints|ECO)" $(LOG_DIR)/eco_margin_hold.log; [ $$status -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # GDS

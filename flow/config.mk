@@ -135,6 +135,19 @@ export SKIP_ANTENNA_REPAIR    = 1
 # more slack than the sign-off's (make eco-margin), so it aims that far above 0.
 export ECO_SETUP_MARGIN       = 0.23
 
+# Hold slack in ns that the repair aims for, at the fast corner. On the 1,965
+# worst hold endpoints of rev B's r20 layout, with the crossings timed as in
+# shift, the repair's own extraction read at most 0.064 ns more slack than the
+# sign-off's; on the layouts of run r21, make eco-margin read at most 0.036 ns
+# (rev A) and 0.043 ns (rev B).
+export ECO_HOLD_MARGIN        = 0.07
+
+# Clock nets whose loads read more than this slew in ns at the typical corner
+# are mended by clock_split.tcl. Sign-off's limit is 0.150 ns; on the worst
+# clock pin of rev A's r20 layout the repair's extraction and the sign-off's
+# agreed to 0.2 ps, and the margin of 5 ps covers that with room.
+export ECO_CLOCK_SLEW         = 0.145
+
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------

@@ -121,6 +121,9 @@ utl::info FLW 954 "$buffered SRAM inputs driven from over $reach um away got a b
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# The scan pins are free in the flow's constraints, so shift paths are
+# repaired for hold too; the crossings between the clocks need their own step.
+source [file join [file dirname [info script]] crossing_hold.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,10 +1,11 @@
 # ==============================================================================
-# timing_eco.tcl    Setup repair on the routed layout
+# timing_eco.tcl    Clock slew, setup and hold repair on the routed layout
 # ==============================================================================
 
-# Libraries and layout
-define_corners slow fast
-foreach corner {slow fast} {
+# Libraries and layout. The typical corner is loaded for the clock slew, whose
+# target sign-off checks there.
+define_corners slow fast typical
+foreach corner {slow fast typical} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
@@ -16,6 +17,7 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/setRC.tcl
 source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
@@ -24,11 +26,11 @@ file mkdir $::env(ECO_WORK)
 # Each corner is extracted with the kit's own rules for it, so that the repair
 # sees the wires as sign-off will.
 proc extract_corners {stage} {
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     extract_parasitics -ext_model_file $::env([string toupper $corner]_RC_RULES)
     write_spef $::env(ECO_WORK)/${stage}_$corner.spef
   }
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     read_spef -corner $corner $::env(ECO_WORK)/${stage}_$corner.spef
   }
 }
@@ -36,6 +38,19 @@ proc extract_corners {stage} {
 proc report_slack {stage} {
   utl::info FLW 960 [format "%-9s setup %.3f ns, hold %.3f ns" $stage \
     [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+proc report_clock_slew {stage} {
+  set worst 0
+  set worst_net ""
+  dict for {net slew} [clock_load_slews typical] {
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net $net
+    }
+  }
+  utl::info FLW 962 [format "%-9s clock slew at the typical corner %.1f ps, on %s" $stage \
+    [expr {$worst * 1000}] $worst_net]
 }
 
 # ------------------------------------------------------------------------------
@@ -48,6 +63,7 @@ proc report_slack {stage} {
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 extract_corners routed
 report_slack routed
+report_clock_slew routed
 
 foreach inst [$block getInsts] {
   set master([$inst getName])   [$inst getMaster]
@@ -61,6 +77,17 @@ foreach inst [$block getInsts] {
   }
 }
 set fillers [lsort -unique $fillers]
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# The target is sign-off's clock slew limit less the margin in ECO_CLOCK_SLEW.
+set split [split_clock_nets typical $::env(ECO_CLOCK_SLEW)]
+lassign $split split_cells split_nets
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -83,16 +110,18 @@ foreach net [$block getNets] {
   }
 }
 
-remove_fillers
-global_route -start_incremental
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Only new and resized cells may move (-skip_cell_moves), which also keeps
+# the repair off the clock tree.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 report_slack repaired
 
-# Hold is repaired with the scan pins free, as in the flow, so that the shift
-# paths are covered too.
+# Hold is repaired with the scan pins free, as in the flow, and with the
+# crossings between the clocks timed as in shift, so that the shift paths are
+# covered too. From here on the hold figures include both.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold
+source [file join [file dirname [info script]] crossing_hold.tcl]
+# Ends that meet the margin get no padding beyond it (-hold_missed_only).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 foreach object $held { $object setDoNotTouch 0 }
@@ -114,13 +143,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-set nets {}
+set nets $split_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      error "the repair changed [$inst getName] on clock net [$net getName]"
+    # The repair may resize a register, whose clock net is then routed again,
+    # but only the clock slew step may drive a clock net with a changed cell.
+    if {[$net getSigType] eq "CLOCK" && [$iterm isOutputSignal] && $inst ni $split_cells} {
+      error "the repair changed [$inst getName], which drives clock net [$net getName]"
     }
     lappend nets $net
   }
@@ -162,6 +193,7 @@ if {$antennas > 0} {
 
 extract_corners eco
 report_slack eco
+report_clock_slew eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(ECO_OUT)
