@@ -371,6 +371,7 @@ function:
 	  --out build/signoff/function -j $(NUM_CORES)
 
 ci: function
+	$(MAKE) unit-sequencer
 	$(MAKE) place check-placed check-floorplan equiv scan-check xcheck
 	signoff run signoff/trig.toml --early $(BUILD_DIR)/trig_placed.def --out build/signoff/ci_early -j $(NUM_CORES)
 
