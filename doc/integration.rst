@@ -108,8 +108,9 @@ Clock        Period                 Source             Notes
 ============ ====================== ================== =====================================================
 
 Both instances must take core_clk from one source, because the cross-trigger
-is synchronous to it. The insertion delay of core_clk is about 3.3 ns at the
-slow corner and that of hclk is balanced to it. The port budgets count from
+is synchronous to it. The mean insertion delay of core_clk at the port
+registers is 3.52 ns (rev A) and 3.13 ns (rev B) at the slow corner, and
+hclk's is 0.21 ns and 0.38 ns less (run r21). The port budgets count from
 the mean clock arrival at the port registers, so the chip's clock tree should
 reach both instances and their neighbours with the same latency. In scan shift
 the tester drives both clock ports at 25 MHz in phase.

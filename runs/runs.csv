@@ -34,3 +34,5 @@ r17_rev_b_layout,c3167f8,timing ECO,1.192,0.000,0.112,,0,
 r19_rev_b_overflow,a91286a + work tree,global route (failed),,,,9737,,
 r20_signoff_both,ec1a5d4 rev A,sign-off (whole),0.722,0.000,0.107,0,0,433277
 r20_signoff_both,ec1a5d4 rev B,sign-off (whole),1.068,0.000,-0.004,0,0,462402
+r21_signoff_eco,22b4ef1 rev A,sign-off (whole),0.762,0.000,0.113,0,0,432116
+r21_signoff_eco,22b4ef1 rev B,sign-off (whole),0.878,0.000,0.093,0,0,462596
