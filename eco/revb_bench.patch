@@ -333,7 +333,7 @@
        test_started = 1;
 --- /dev/null
 +++ b/tb/trig_tb_revb.svh
-@@ -0,0 +1,411 @@
+@@ -0,0 +1,442 @@
 +// ==============================================================================
 +// trig_tb_revb.svh    Rev B counted comparator runs
 +// ==============================================================================
@@ -598,6 +598,37 @@
 +    disarm(1);
 +    read_batch({counted_count_address(0), counted_count_address(1)});
 +    drain();
++  end
++
++  // a mask on the first absent header byte, with value 0
++  // The lanes after the EOP are zeroed, so that a byte taken from them, or an absent byte
++  // taken as present, would match.
++  /*verilator unroll_disable*/
++  for (int length = 12; length < 20; length++) begin
++    bit [31:0] value [4];
++    bit [31:0] mask [4];
++    foreach (value[d]) begin
++      value[d] = $urandom;
++      mask[d]  = 0;
++    end
++    mask[(length - 4) / 4][8 * (length % 4) +: 8]  = 8'hFF;
++    value[(length - 4) / 4][8 * (length % 4) +: 8] = 8'h00;
++    target  = '{$urandom_range(1, 3), $urandom_range(1, 3)};
++    packets = $urandom_range(4, 7);
++    program_counted(0, value, mask, target[0]);
++    program_counted_all(1, target[1]);
++    arm(1);
++    watch_start();
++    /*verilator unroll_disable*/
++    repeat (packets) begin
++      builder.packet(packet_bytes(length), 0, no_gaps(), 0);
++      for (int lane = builder.next_lane; lane < 4; lane++) builder.current.data[8*lane +: 8] = 8'h00;
++    end
++    send();
++    watch_check($sformatf("absent byte %0d", length), packets, '{0, target[1]});
++    expect_count(0, 0, $sformatf("absent byte %0d", length));
++    expect_count(1, packets % target[1], $sformatf("absent byte %0d", length));
++    disarm(1);
 +  end
 +endtask
 +
