@@ -111,11 +111,22 @@ clock windows each), placed-design and frozen-floorplan check, floorplan and
 scan check (39.2% and 41.7% placed), equivalence (EQUIVALENT), scan shift
 (2,548 and 2,693 cycles) and the four-state run.
 
-5. Release runs
-===============
+5. Clean checkout and release runs
+==================================
+
+``make signoff NUM_CORES=8`` on a clean clone of commit ``1b2810f``, with an
+empty HOME, built both revisions from synthesis and signed both off in 39
+minutes::
+
+   SIGNOFF PASS trig: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS trig_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check has no lock to compare beside a clone. The project's own
+checks passed there too, and both final DEFs had the SHA-1 of the ones
+signed off above.
 
 ``signoff run signoff/trig.toml --release`` and the same for
-``signoff/trig_revb.toml`` were run on the same layouts at commit
+``signoff/trig_revb.toml`` were first run on the same layouts at commit
 ``c5abb06``, each into a folder of its own:
 
 ::
@@ -124,9 +135,64 @@ scan check (39.2% and 41.7% placed), equivalence (EQUIVALENT), scan shift
    SIGNOFF PASS trig_revb: 31 passed; not applicable: rebuilt, levels, faults
 
 Both reports give ``release: true`` with nothing left not run. The record
-check compared 21 figures with ``runs/signoff.csv`` and passed.
+check compared 21 figures with ``runs/signoff.csv`` and passed. After rev B's
+bench gained the case of section 6, rev B was signed off again with
+``--record`` on commit ``492ef4e`` (SIGNOFF PASS, 30 passed, figures
+unchanged), and both release runs were repeated there:
 
-6. Open
+::
+
+   SIGNOFF PASS trig: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trig_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Both again give ``release: true`` with nothing left not run.
+
+6. Rev B mutants, second draw
+=============================
+
+Rev B's mutants had been drawn with the default seed only. The draw of
+``--seed 2`` (``signoff run signoff/trig_revb.toml --only mutants --seed 2``)
+on the bench of commit ``1b2810f`` caught 26 of 30 (1 more proved
+equivalent) and 19 of 20 in control logic, with the survivors below.
+
+====== ============================================================== ==========================
+Draw   Mutant                                                         Outcome
+====== ============================================================== ==========================
+4      ``~header_present[b]`` stuck at 0 in counted comparator 0      caught by the new case
+104    lane 2 of the EOP word taken into the window                   caught by the new case
+       (``old_member[2]`` stuck at 1 in ``position_write``)
+14     the request synchronizer's first stage never reset             equivalent (r15, 3.4)
+16     SRAM 5 port 1 clock inverter's input inverted                  SRAM model (r15, 3.5)
+19     SRAM 5 port 0 park pulse removed (``port0_park[5]`` at 0)      SRAM model (r15, 3.6)
+====== ============================================================== ==========================
+
+Survivors 4 and 104 take an absent byte of the window as present. The bench
+drove random data into the lanes after an EOP and programmed random values,
+so such a byte never matched. A directed case of the ``counted`` run now
+masks the first absent header byte of packets of 12 to 19 bytes with value
+0, with the lanes after the EOP zeroed, and expects no hit, as the interface
+specification, section 3.4, requires. On commit ``492ef4e`` the draw of
+``--seed 2`` then caught 27 of 30 (1 proved equivalent) and 20 of 20 in
+control logic, each of the two by the new case::
+
+   BENCH FAIL at 115017.125 ns: absent byte 12: slot 34 hit 2 times, at packets 3 6, expected 0 times with TARGET 0
+   BENCH FAIL at 124883.545 ns: absent byte 14: slot 34 hit 3 times, at packets 2 4 6, expected 0 times with TARGET 0
+
+The default draw on the same commit caught 28 of 30 and 19 of 20 (1 proved
+equivalent), with survivors 14 (a clock gate's clock inverted), 18 (``csb0``
+of SRAM 2 held low) and 91 (a stuck term in the bridge's idle), the same
+changes as rev A's survivors argued in run r15.
+
+Survivors 14, 16 and 19 are the same changes as rev A's survivors 13, 15
+and 18 of the second draw in run r15, on the same logic, so the arguments of
+run r15, sections 3.4 to 3.6, hold for them: the request synchronizer's first
+stage is 0 when the core leaves any reset of legal length, and the two SRAM
+port changes are invisible in the kit's SRAM model (the lost park pulse is
+caught by the assertion ``port0_parked``, which the mutant check does not
+run). The counted comparators add no survivor of their own after the new
+case.
+
+7. Open
 =======
 
 The SRAM read estimate stays open (``signoff/pending``): with lumped array
