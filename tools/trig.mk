@@ -44,6 +44,11 @@ run_layout_script = $(LAYOUT_TOOL) -no_init -threads $(TOOL_THREADS) -exit $(1)
 # is to be balanced, with no useful skew.
 export CTS_ARGS = -max_skew 0.15
 
+# The routed ECO's repairs move no unchanged cell, which keeps them off the
+# clock tree, and hold repair pads no end that meets its margin.
+export ECO_SETUP_ARGS = -skip_cell_moves
+export ECO_HOLD_ARGS  = -hold_missed_only -skip_cell_moves
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
