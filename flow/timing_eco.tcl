@@ -110,9 +110,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Only new and resized cells may move (-skip_cell_moves), which also keeps
-# the repair off the clock tree.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+# Only new and resized cells may move, which also keeps the repair off the
+# clock tree. The router's options for that are in ECO_SETUP_ARGS.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
 report_slack repaired
 
 # Hold is repaired with the scan pins free, as in the flow, and with the
@@ -120,8 +120,9 @@ report_slack repaired
 # covered too. From here on the hold figures include both.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source [file join [file dirname [info script]] crossing_hold.tcl]
-# Ends that meet the margin get no padding beyond it (-hold_missed_only).
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
+# Ends that meet the margin get no padding beyond it, and unchanged cells
+# stay (ECO_HOLD_ARGS).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 foreach object $held { $object setDoNotTouch 0 }

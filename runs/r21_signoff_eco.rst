@@ -39,11 +39,12 @@ Run r20 left one miss in each revision.
   version upsized multi-load drivers too, and a buf_12 leaf that fed 12
   clock gates and a buffer 190 um away went from 156.6 to only 152.3 ps, so
   such nets are split.
-* The ECO loads the typical corner as well, repairs hold to 0.07 ns at the
-  fast corner with the crossings timed, and runs both repairs with
-  ``-hold_missed_only`` and ``-skip_cell_moves``. Without them the hold
-  repair padded 96 ends that met the margin, and in doing so resized a
-  clock tree buffer, which the ECO's own check refused.
+* The ECO loads the typical corner as well, and repairs hold to 0.07 ns at
+  the fast corner with the crossings timed. Both repairs now move no
+  unchanged cell, and hold repair pads no end that meets the margin (the
+  router's options for this are in the tools' make include). Without that
+  the hold repair padded 96 ends that met the margin, and in doing so
+  resized a clock tree buffer, which the ECO's own check refused.
 * ``make eco-margin`` compares hold at the fast corner as well as setup.
 * Synthesis and layout run on 8 threads whatever ``NUM_CORES`` is.
 
@@ -55,7 +56,8 @@ read the worst clock slew at the typical corner at 144.7 ps (rev A) and
 
 A second full build (``make all``) from the committed scripts gave final DEFs
 and synthesized netlists with the same SHA-1 as the first, for both
-revisions.
+revisions. So did a third, after the ECO's repair options had moved from the
+script into the tools' make include.
 
 3. ECO margins (make eco-margin, final layouts)
 ===============================================
