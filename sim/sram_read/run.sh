@@ -28,7 +28,7 @@ if [ $deck = sram_read ]; then
     all_corners=(tt ss tt_wiring ss_wiring)
     build=$build/rev_a
 else
-    all_corners=(tt ss ff tt_wiring ss_wiring ff_wiring)
+    all_corners=(tt ss ff tt_wiring ss_wiring ff_wiring tt_layout ss_layout ff_layout)
 fi
 
 # ------------------------------------------------------------------------------
@@ -202,6 +202,37 @@ extract_cell() {
                 total["BL0"] / 1000, total["BR0"] / 1000, total["WL0"] / 1000
         }
     ' "$ext" "$ext" > "$folder/cell_caps"
+}
+
+# The layout corners take the capacitance of the macro's nets from a flat
+# extraction of the kit's layout, with the wiring and coupling of every net
+# and the junction areas of every device (layout_wiring.py), in place of the
+# one extracted cell. The extraction takes about five minutes and is kept
+# between runs.
+extract_macro() {
+    local folder=$build/extract_macro
+    if [ ! -s "$folder/macro_flat.spice" ]; then
+        rm -rf "$folder"
+        mkdir -p "$folder"
+        printf '%s\n' \
+            "addpath $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/mag" \
+            "load sky130_sram_1kbyte_1rw1r_8x1024_8" \
+            "flatten macro_flat" \
+            "load macro_flat" \
+            "extract path ." \
+            "extract all" \
+            "ext2spice cthresh 0" \
+            "ext2spice format ngspice" \
+            "ext2spice -o macro_flat.spice.part" \
+            "quit -noprompt" > "$folder/extract.tcl"
+        (cd "$folder" && magic -dnull -noconsole \
+            -rcfile "$PDK_ROOT/sky130A/libs.tech/magic/sky130A.magicrc" extract.tcl \
+            > magic.log 2>&1)
+        [ -s "$folder/macro_flat.spice.part" ] || { echo "macro extraction failed: $folder/magic.log" >&2; return 1; }
+        mv "$folder/macro_flat.spice.part" "$folder/macro_flat.spice"
+    fi
+    python3 "$here/layout_wiring.py" "$folder/macro_flat.spice" \
+        "$folder/wiring.spice" "$folder/wiring_table.txt"
 }
 
 # A bit line passes 128 cells and two dummy rows, a replica bit line 130
@@ -422,6 +453,8 @@ END
     write_array "$vsupply" "$folder"
     if [[ $corner == *_wiring ]]; then
         write_wiring "$folder"
+    elif [[ $corner == *_layout ]]; then
+        cp "$build/extract_macro/wiring.spice" "$folder/wiring.spice"
     else
         : > "$folder/wiring.spice"
     fi
@@ -480,6 +513,9 @@ if [ $report_only = 0 ]; then
 
     mkdir -p "$build"
     extract_cell
+    case " ${corners[*]} " in
+        *_layout*) extract_macro ;;
+    esac
     for ((i = 0; i < ${#corners[@]}; i += jobs)); do
         for corner in "${corners[@]:i:jobs}"; do
             run_corner "$corner" &
