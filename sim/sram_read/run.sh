@@ -28,7 +28,7 @@ if [ $deck = sram_read ]; then
     all_corners=(tt ss tt_wiring ss_wiring)
     build=$build/rev_a
 else
-    all_corners=(tt ss ff tt_wiring ss_wiring ff_wiring tt_layout ss_layout ff_layout)
+    all_corners=(tt ss ff tt_wiring ss_wiring ff_wiring tt_layout ss_layout ff_layout tt_extracted ss_extracted ff_extracted)
 fi
 
 # ------------------------------------------------------------------------------
@@ -444,13 +444,22 @@ run_corner() {
     rm -rf "$folder"
     mkdir -p "$folder"
 
+    local netlist=".include $macro"
+    [[ $corner == *_extracted ]] && netlist="* the macro is in array.spice"
     cat > "$folder/corner.spice" <<END
 .lib $models $process
-.include $macro
+$netlist
 .temp $temperature
 .param vsupply = $vsupply
 END
-    write_array "$vsupply" "$folder"
+    # The extracted corners simulate the macro's reduced flat extraction in
+    # place of the kit's netlist, with the same cells and words.
+    if [[ $corner == *_extracted ]]; then
+        python3 "$here/reduce_extracted.py" "$build/extract_macro/macro_flat.spice" "$folder" \
+            "$vsupply" 42,85,21,106 90,165,90,165 90 173 341 > "$folder/reduce.log"
+    else
+        write_array "$vsupply" "$folder"
+    fi
     if [[ $corner == *_wiring ]]; then
         write_wiring "$folder"
     elif [[ $corner == *_layout ]]; then
@@ -466,7 +475,11 @@ END
         # the starting values of cells.ic without one (uic): every other node
         # starts at 0 V and settles in the set-up access of cycle 0, which is
         # not reported.
-        if [ "$process" = ff ]; then
+        # The layout corners' operating point had not been found after 34
+        # minutes at tt and ss (the layout capacitors enter its pseudo-
+        # transient), and the extracted deck has no starting values for its
+        # registers, so these corners start without one too.
+        if [ "$process" = ff ] || [[ $corner == *_extracted || $corner == *_layout ]]; then
             echo ".tran 10p {tstop} 0 50p uic" > "$folder/tran.spice"
         else
             echo ".tran 10p {tstop} 0 50p" > "$folder/tran.spice"
@@ -479,9 +492,11 @@ END
     # measured afterwards on its waveforms.
     local begin=$SECONDS
     if [ $deck = sram_port_clock ]; then
+        local top=$here/$deck.spice
+        [[ $corner == *_extracted ]] && top=$here/sram_extracted.spice
         (cd "$folder" && OMP_NUM_THREADS=1 ngspice -b -n \
             -D ngbehavior=hsa -D ng_nomodcheck -D num_threads=1 \
-            -r "$deck.raw" "$here/$deck.spice" > simulation.log 2>&1) || true
+            -r "$deck.raw" "$top" > simulation.log 2>&1) || true
         measure_corner "$folder"
     else
         (cd "$folder" && OMP_NUM_THREADS=1 ngspice -b -n \
@@ -514,7 +529,7 @@ if [ $report_only = 0 ]; then
     mkdir -p "$build"
     extract_cell
     case " ${corners[*]} " in
-        *_layout*) extract_macro ;;
+        *_layout*|*_extracted*) extract_macro ;;
     esac
     for ((i = 0; i < ${#corners[@]}; i += jobs)); do
         for corner in "${corners[@]:i:jobs}"; do
