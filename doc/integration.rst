@@ -161,8 +161,8 @@ are estimates.
 ======================================== ===============================================================
 Figure                                   Basis
 ======================================== ===============================================================
-SRAM read, A to V and port 0 read paths  Liberty delay derated by 21.1 to the slow-corner SPICE estimate
-                                         of the extracted layout (Sabang-TRIG specification, section 4.2)
+SRAM read, A to V and port 0 read paths  Liberty delay derated by 15.3 to the slow-corner SPICE estimate
+                                         with array wiring (Sabang-TRIG specification, section 4.2)
 SRAM input setup and hold                typical Liberty, derated by 10%
 SRAM precharge, minimum high pulse       SPICE estimate (specification, section 4.2)
 SRAM power                               typical Liberty at every corner

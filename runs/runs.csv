@@ -36,3 +36,5 @@ r20_signoff_both,ec1a5d4 rev A,sign-off (whole),0.722,0.000,0.107,0,0,433277
 r20_signoff_both,ec1a5d4 rev B,sign-off (whole),1.068,0.000,-0.004,0,0,462402
 r21_signoff_eco,22b4ef1 rev A,sign-off (whole),0.762,0.000,0.113,0,0,432116
 r21_signoff_eco,22b4ef1 rev B,sign-off (whole),0.878,0.000,0.093,0,0,462596
+r22_read_derate,8ed9ca9 rev A (taken back),sign-off (whole),0.795,0.000,0.101,0,0,429290
+r22_read_derate,8ed9ca9 rev B (taken back),sign-off (whole; fail),1.000,0.000,0.087,0,0,

@@ -187,15 +187,17 @@ ss_extracted (nodes at 0.570 V and 0.464 V), as at ss_wiring.
 6. Figures for sign-off
 =======================
 
-The late derate on the macro's cell delays becomes 21.1 in place of 15.3:
-the latest right bit of ss_extracted, 8.26 ns after the falling edge, over
-the Liberty's 0.392 ns (21.1 x 0.392 = 8.27 ns). It is the first derate taken
-from reads that returned the right bit, but the same corner returns wrong
-bits, which no derate covers, so it stays an estimate and the read stays
-open. Before the change, the SRAM read paths had 2.50 ns (rev A) and 2.82 ns
-(rev B) of setup slack at the slow corner on sign-off's extraction (a query
-of the routed layouts of run r21, made for this decision), against the
-2.26 ns that the larger derate adds.
+The latest right bit of ss_extracted, 8.26 ns after the falling edge, over
+the Liberty's 0.392 ns gives a late derate of 21.1 on the macro's cell delays
+(21.1 x 0.392 = 8.27 ns), against the 15.3 that sign-off carries, which
+rested on the sense-enable times of failed reads. Before a change, the SRAM
+read paths had 2.50 ns (rev A) and 2.82 ns (rev B) of setup slack at the slow
+corner on sign-off's extraction (a query of the routed layouts of run r21),
+against the 2.26 ns that the larger derate adds. Run r22 rebuilt both
+revisions with 21.1: rev A gave SIGNOFF PASS but missed its own clock check
+by 4 ps, and rev B failed one slew pin (1.533 ns against 1.5 ns). The change
+was taken back, so sign-off still carries 15.3 and the larger derate stays
+open with the read. Even 21.1 would cover only the bits that read right.
 
 The minimum high pulse width of 5.65 ns on the macro clock pins is kept. It
 came from the precharge of ss_wiring; at ss_extracted the precharge did not
@@ -214,7 +216,8 @@ that corner. That stays in the open row.
 * The layout corners (kit netlist with the layout's capacitance) fail at tt
   as well, so the result at tt depends on the periphery's wiring and
   junctions; only the extracted corners hold them.
-* The derate of 21.1 rests on the bits that were right at ss_extracted.
+* Sign-off carries a read derate of 15.3, below the 21.1 of ss_extracted's
+  right bits (section 6).
 * A write with port 1 left selected fails at ss_extracted, so the park pulse
   must never be skipped.
 
