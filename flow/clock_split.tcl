@@ -142,10 +142,16 @@ proc split_clock_nets {corner limit} {
         lappend inputs [$iterm getNet]
       }
     }
+    # A load held from repair, such as an SRAM port clock inverter, is freed
+    # for the move alone.
     foreach point $moved {
       set iterm [lindex $point 0]
+      set load  [$iterm getInst]
+      set held  [$load isDoNotTouch]
+      if {$held} { $load setDoNotTouch 0 }
       $iterm disconnect
       $iterm connect $clone_net
+      if {$held} { $load setDoNotTouch 1 }
     }
     $clone setOrient [$source getOrient]
     $clone setLocation [expr {$x - [[$clone getMaster] getWidth] / 2}] [expr {$y - [[$clone getMaster] getHeight] / 2}]

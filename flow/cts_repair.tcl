@@ -77,8 +77,12 @@ foreach inst [$block getInsts] {
       continue
     }
     set upper [[$leaf findITerm A] getNet]
+    # The inverter is held from repair (sram_clock_gates.tcl), so it is
+    # freed for the move alone.
+    $inverter setDoNotTouch 0
     $input disconnect
     $input connect $upper
+    $inverter setDoNotTouch 1
     incr moved
   }
 }

@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
     $gate setPlacementStatus PLACED
     $inverter setLocation [expr {int(($x - 6.0) * $dbu)}] [expr {int($y * $dbu)}]
     $inverter setPlacementStatus PLACED
+    # No clock pin is given useful skew (specification, section 9), but the
+    # timing repair after the tree made these two cells smaller, which made
+    # one port clock fall 0.304 ns after its capture registers, against the
+    # 0.3 ns of the read margin (run r22). They keep the sizes of synthesis.
+    $gate setDoNotTouch 1
+    $inverter setDoNotTouch 1
     incr moved
   }
 }

@@ -110,6 +110,13 @@ foreach net [$block getNets] {
   }
 }
 
+# Slew, capacitance and fanout on the extracted wires. The placement's repair
+# left one data net of 790 um on an inv_4, whose routed slew read 1.57 ns
+# here and 1.533 ns at sign-off against the limit of 1.5 (run r22). The
+# margins are those of the placement's repair.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # Only new and resized cells may move, which also keeps the repair off the
 # clock tree. The router's options for that are in ECO_SETUP_ARGS.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
