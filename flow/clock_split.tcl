@@ -88,7 +88,12 @@ proc split_clock_nets {corner limit} {
       utl::info FLW 972 [format "clock net %s read %.1f ps on %d loads: %s from %s to %s" \
         $name [expr {$slew * 1000}] [llength $loads] [$source getName] \
         [[$source getMaster] getName] [$larger getName]]
+      # A driver held from repair, such as an SRAM port clock gate, is freed
+      # for the swap alone; a larger gate only brings its clock earlier.
+      set held [$source isDoNotTouch]
+      if {$held} { $source setDoNotTouch 0 }
       $source swapMaster $larger
+      if {$held} { $source setDoNotTouch 1 }
       lappend cells $source
       foreach iterm [$source getITerms] {
         if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [$iterm getNet] }
