@@ -17,13 +17,15 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # The combiner SRAMs have a typical view only, so their early delays carry
-# 10%. Their late read delay is scaled to the slow-corner SPICE estimate with
-# array wiring, 5.99 ns from the falling clock edge to the sense enable and on
-# to the pins, against the Liberty's 0.392 ns at the same load (run
-# sram_port_clock). The read paths are thus signed off against that estimate
-# and not against the typical view.
+# 10%. Their late read delay is scaled to the slow-corner SPICE estimate of
+# the macro's extracted layout: 8.26 ns from the falling clock edge to a
+# right dout1 bit, against the Liberty's 0.392 ns at the same load (run
+# sram_layout, ss_extracted; 21.1 x 0.392 = 8.27 ns). The read paths are thus
+# signed off against that estimate and not against the typical view. The
+# estimate also has wrong reads at that corner, which no derate covers (run
+# sram_layout, section 7).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
-set_timing_derate -late 15.30 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_timing_derate -late 21.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins

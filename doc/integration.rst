@@ -161,10 +161,17 @@ are estimates.
 ======================================== ===============================================================
 Figure                                   Basis
 ======================================== ===============================================================
-SRAM read, A to V and port 0 read paths  Liberty delay derated by 15.3 to the slow-corner SPICE estimate
-                                         with array wiring (Sabang-TRIG specification, section 4.2)
+SRAM read, A to V and port 0 read paths  Liberty delay derated by 21.1 to the slow-corner SPICE estimate
+                                         of the extracted layout (Sabang-TRIG specification, section 4.2)
 SRAM input setup and hold                typical Liberty, derated by 10%
 SRAM precharge, minimum high pulse       SPICE estimate (specification, section 4.2)
 SRAM power                               typical Liberty at every corner
 block power                              sign-off power on the workload run, typical corner
 ======================================== ===============================================================
+
+One risk of the macro stays open. With its extracted layout at ss 1.60 V
+100 C, the SPICE estimate reads wrong bits on both ports: the sense amplifier
+latch keeps its last decision, and the precharge runs past core_clk's high
+phase (specification, section 4.2, run sram_layout). No derate covers a
+wrong bit, so the slow-corner SRAM read is not signed off. At tt and ff every
+read of that estimate is right.

@@ -132,8 +132,12 @@ export SKIP_ANTENNA_REPAIR    = 1
 
 # Setup slack in ns that the repair on the routed layout aims for. On the 1,337
 # worst endpoints of run r14 the repair's own extraction read at most 0.221 ns
-# more slack than the sign-off's (make eco-margin), so it aims that far above 0.
-export ECO_SETUP_MARGIN       = 0.23
+# more slack than the sign-off's (make eco-margin). With the SRAM read derate
+# of 21.1 it read at most 0.530 ns on rev A's layout of run r23, on an SRAM
+# read path, where the derate multiplies the two extractions' difference in
+# the read data's load, and 0.236 ns on any other path; 0.125 ns on rev B's.
+# The repair aims that far above 0.
+export ECO_SETUP_MARGIN       = 0.53
 
 # Hold slack in ns that the repair aims for, at the fast corner. On the 1,965
 # worst hold endpoints of rev B's r20 layout, with the crossings timed as in
