@@ -119,5 +119,6 @@ P3  Nothing bounded the macro clock's high phase,  minor    A minimum high pulse
 P4  A read derate taken at tt (about 6) reports    minor    A late derate on the macro's cell delays from  sign-off timing of the A to V and
     the slow-corner read 3.6 ns short.                      the slow-corner read with wiring over the      port 0 read paths
                                                             Liberty's arc at the same load (specification
-                                                            4.2).
+                                                            4.2): 15.3 with the one-cell wiring, 21.1
+                                                            with the extracted layout since run r23.
 === ============================================== ======== ============================================== ====================================

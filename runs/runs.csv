@@ -38,3 +38,5 @@ r21_signoff_eco,22b4ef1 rev A,sign-off (whole),0.762,0.000,0.113,0,0,432116
 r21_signoff_eco,22b4ef1 rev B,sign-off (whole),0.878,0.000,0.093,0,0,462596
 r22_read_derate,8ed9ca9 rev A (taken back),sign-off (whole),0.795,0.000,0.101,0,0,429290
 r22_read_derate,8ed9ca9 rev B (taken back),sign-off (whole; fail),1.000,0.000,0.087,0,0,
+r23_read_derate_closed,4ec2917 rev A,sign-off (whole),1.094,0.000,0.131,0,0,436948
+r23_read_derate_closed,4ec2917 rev B,sign-off (whole),1.265,0.000,0.124,0,0,468050

@@ -196,8 +196,9 @@ corner on sign-off's extraction (a query of the routed layouts of run r21),
 against the 2.26 ns that the larger derate adds. Run r22 rebuilt both
 revisions with 21.1: rev A gave SIGNOFF PASS but missed its own clock check
 by 4 ps, and rev B failed one slew pin (1.533 ns against 1.5 ns). The change
-was taken back, so sign-off still carries 15.3 and the larger derate stays
-open with the read. Even 21.1 would cover only the bits that read right.
+was taken back. Run r23 traced both misses to the flow, fixed them there,
+and signed both revisions off with 21.1, which sign-off carries since. Even
+21.1 covers only the bits that read right.
 
 The minimum high pulse width of 5.65 ns on the macro clock pins is kept. It
 came from the precharge of ss_wiring; at ss_extracted the precharge did not
@@ -216,8 +217,8 @@ that corner. That stays in the open row.
 * The layout corners (kit netlist with the layout's capacitance) fail at tt
   as well, so the result at tt depends on the periphery's wiring and
   junctions; only the extracted corners hold them.
-* Sign-off carries a read derate of 15.3, below the 21.1 of ss_extracted's
-  right bits (section 6).
+* Sign-off carries the read derate of 21.1 of ss_extracted's right bits
+  since run r23 (section 6); it covers no wrong bit.
 * A write with port 1 left selected fails at ss_extracted, so the park pulse
   must never be skipped.
 
