@@ -60,7 +60,7 @@ the ECO's own extraction.
   follow.
 
 The first build with the held cells stopped, since a held instance cannot
-be reconnected (ODB-0370); the tree step and the clock split then got the
+be reconnected; the tree step and the clock split then got the
 free-and-hold steps above. In the ECO, rev A's clock split moved two clock
 nets' far halves, one of them with an SRAM port clock inverter among the
 loads, and rev B's split one net. Setup and hold needed no repair in either
@@ -72,9 +72,9 @@ the global routes put a repeater (``antload59``, an inv_4) beside its far
 load, and the routed wire has 0.169 pF; its load pin reads 0.769 ns at the
 slow corner on sign-off's parasitics. So ``repair_design`` in the ECO found
 no slew, capacitance or fanout miss on either layout, and this run does not
-show it mending one; on rev B it added one buffer, which it reports as
-against crosstalk on a net into a set or reset pin or a block, a repair that
-no limit asks for. The step stays, as the ECO's only data slew repair on
+show it mending one; on rev B it added one buffer against crosstalk on a
+net into a set or reset pin or a block, a repair that no limit asks for
+(tools/README.rst). The step stays, as the ECO's only data slew repair on
 extracted wires.
 
 The change of the ECO margin and the upsize step came after the layouts
