@@ -159,6 +159,65 @@ has 27,495 cells (27,367 in run r21) and rev B 30,549 (29,299).
 * The derate covers the time of the bits that read right; the extracted
   layout's wrong bits at ss stay open in ``signoff/pending``
   (``sram-read-estimate``).
-* The figures above come from a build in this session's build folder; the
-  whole ``make signoff`` from a clean clone is run record r23's section 7
-  once it has run.
+
+7. Clean checkout
+=================
+
+``make signoff NUM_CORES=8`` on a clean clone of commit ``4ec2917``, with an
+empty HOME, built both revisions from synthesis and signed both off in 33
+minutes::
+
+   SIGNOFF PASS trig: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS trig_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check has no lock to compare beside a clone. The project's own
+checks passed there too (clock check, placed-design and frozen-floorplan
+check, floorplan and scan check, equivalence, the four-state run and the
+scan shift), and both final DEFs had the SHA-1 of the ones signed off in
+section 5 (``2d1ae3a`` rev A, ``f3bae7d`` rev B).
+
+8. Sign-off report excerpts
+===========================
+
+From the ``--record`` runs of section 5 (``report.json``, items abridged).
+Rev A::
+
+   setup/func/ss_100C_1v60   1.0938 ns, u_regfile.sram_select[0] to
+                             u_combiner.g_sram[0].u_sram.u_port0_gate.u_icg/GATE
+   hold/func/ff_n40C_1v95    0.13121 ns, u_stream_delay.stage[4][8] to stage[5][8]
+   setup/shift/ss_100C_1v60  4.7826 ns, core_rst_n to u_cmp_bank.hits[19]
+   slew/func/ss_100C_1v60    0 pins over; worst g_sram[3] addr0[6] 0.3392 ns (at most 1.5)
+   clock slew, tt            124.6 ps (at most 150)
+   ir drop/VDD               0.2365 % (at most 2), 4.26 mV
+   antenna nets              0 nets break an antenna rule
+   routing opens             0 of 33128 signal nets open
+   drc deck                  ran 236 KLayout rules, 0 violations
+   SIGNOFF PASS trig: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Rev B::
+
+   setup/func/ss_100C_1v60   1.2651 ns, u_regfile.cfg_wdata[3] to
+                             u_combiner.g_sram[2].u_sram.u_macro/din0[3]
+   hold/func/ff_n40C_1v95    0.12395 ns, rx_data[3] to u_ingress.in_word[4]
+   setup/shift/ss_100C_1v60  4.0277 ns, core_rst_n to u_cmp_bank.hits[9]
+   slew/func/ss_100C_1v60    0 pins over; worst g_sram[1] addr1[9] 0.3558 ns (at most 1.5)
+   clock slew, tt            131.65 ps (at most 150)
+   ir drop/VDD               0.23061 % (at most 2), 4.15 mV
+   antenna nets              0 nets break an antenna rule
+   routing opens             0 of 35412 signal nets open
+   drc deck                  ran 236 KLayout rules, 0 violations
+   SIGNOFF PASS trig_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+9. Release runs
+===============
+
+``signoff run signoff/trig.toml --release`` and the same for
+``signoff/trig_revb.toml`` were run on the layouts of section 5 at commit
+``8037784``, each into a folder of its own::
+
+   SIGNOFF PASS trig: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trig_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports give ``release: true`` with nothing left not run; the record
+check compared 21 figures with ``runs/signoff.csv`` and passed. This is
+release 1.1.
