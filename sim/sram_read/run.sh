@@ -211,26 +211,7 @@ extract_cell() {
 # between runs.
 extract_macro() {
     local folder=$build/extract_macro
-    if [ ! -s "$folder/macro_flat.spice" ]; then
-        rm -rf "$folder"
-        mkdir -p "$folder"
-        printf '%s\n' \
-            "addpath $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/mag" \
-            "load sky130_sram_1kbyte_1rw1r_8x1024_8" \
-            "flatten macro_flat" \
-            "load macro_flat" \
-            "extract path ." \
-            "extract all" \
-            "ext2spice cthresh 0" \
-            "ext2spice format ngspice" \
-            "ext2spice -o macro_flat.spice.part" \
-            "quit -noprompt" > "$folder/extract.tcl"
-        (cd "$folder" && magic -dnull -noconsole \
-            -rcfile "$PDK_ROOT/sky130A/libs.tech/magic/sky130A.magicrc" extract.tcl \
-            > magic.log 2>&1)
-        [ -s "$folder/macro_flat.spice.part" ] || { echo "macro extraction failed: $folder/magic.log" >&2; return 1; }
-        mv "$folder/macro_flat.spice.part" "$folder/macro_flat.spice"
-    fi
+    "$here/extract_macro.sh" "$folder"
     python3 "$here/layout_wiring.py" "$folder/macro_flat.spice" \
         "$folder/wiring.spice" "$folder/wiring_table.txt"
 }
