@@ -7,8 +7,9 @@ Sabang-TRIG design review
 =========================
 
 Every fault found in the plan's two reviews (R1 to R11, then S1 to S6), while
-the specification was written (O1), and in the review of the SRAM port clocks
-after rev A freeze (P1 to P4) is listed below, with its fix, now in the
+the specification was written (O1), in the review of the SRAM port clocks
+after rev A freeze (P1 to P4) and in the review of the precharge amendment
+after release 1.1 (Q1 to Q4) is listed below, with its fix, now in the
 Sabang-TRIG specification or the interface specification, and the test or run
 that covers it.
 
@@ -106,12 +107,14 @@ P1  At tt with array wiring the second read        serious  None in the clocking
     amplifier still held its last decision when it          is rerun at every corner after a park and      both ports, both bit directions):
     was enabled. A parked port discharges its bit           stays an open risk of the macro until every    open where a case reads the old
     lines further.                                          case returns the new word (specification 4.2). word
-P2  A port parked low after an access keeps its    serious  One pulse with the select off in the cycle     assertions port0_parked,
-    row open, so a later port 0 write into that             after each access's data are sampled, and the  port1_parked, port0_reset and
-    row fights the port 1 access device, and at             gates held open with the selects off during    port1_reset in every bench run and
-    power-up about half the ports park selected.            core reset (specification 4.2).                the resets runs, and the SPICE case
-                                                                                                           of a port 0 write into the row
-                                                                                                           that port 1 read last
+P2  A port parked low after an access keeps its    serious  One pulse with the select off after each      assertions port0_parked,
+    row open, so a later port 0 write into that             port 0 access and after port 1's last lookup   port1_disarmed, write_apart,
+    row fights the port 1 access device, and at             once disarmed (Q1), and the port clocks held   port0_reset and port1_reset and the
+    power-up about half the ports park selected.            high in core reset with a pulse with the       SRAM model's port rules in every
+                                                            select off after it (specification 4.2).       bench run and the resets runs, and
+                                                                                                           the SPICE case of the park after
+                                                                                                           disarming followed by a write
+                                                                                                           (run sram_whole_period)
 P3  Nothing bounded the macro clock's high phase,  minor    A minimum high pulse width on every macro      sign-off pulse-width check
     on which the precharge now rests (1.33 ns               clock pin from the precharge estimate, and
     left at ss before uncertainty and duty-cycle            core_clk's duty-cycle limit in the
@@ -121,4 +124,25 @@ P4  A read derate taken at tt (about 6) reports    minor    A late derate on the
                                                             Liberty's arc at the same load (specification
                                                             4.2): 15.3 with the one-cell wiring, 21.1
                                                             with the extracted layout since run r23.
+Q1  With lookups three cycles apart and a port 1   serious  Port 1 stays selected on its last row while    assertions port1_spaced, port1_held,
+    clock high for a whole period, a park pulse             armed, since port 0 only reads then. Once      port1_disarmed and write_apart, the
+    after each lookup would rise exactly when the           disarmed it gets one pulse with the select     SRAM model's port rules, and the
+    next lookup must, so the second packet would            off after the last lookup's data are taken,    SPICE cases of lookups three cycles
+    never be looked up. The kit's model also drops          well before a port 0 write can cross the       apart, a long selected port, a port
+    the read data 1 ns after every rising edge.             bridge. Held high in reset, with a pulse with  0 read of the row that port 1 holds
+                                                            the select off after it (specification 4.2).   and the park after disarming
+                                                                                                           (run sram_whole_period)
+Q2  An event register V on the falling edge would  serious  No V register. The sequencer takes the        loop arithmetic of the
+    leave V to D only the low phase, 5.87 ns                macros' held read data at the decision edge,   specification, section 4.2, and
+    against a 7.7 ns path.                                  and the read and the rule logic share the 20   sign-off setup timing of the read
+                                                            ns from the port clock's falling edge          paths
+                                                            (specification 4.2).
+Q3  A two-cycle setup exception alone moves the    minor    Two cycles for setup and one for hold from     assertions port1_data_stable,
+    hold check one edge later and asks for 6.67 ns          each port clock to core_clk, proven by the     port1_held, decision_edge_only and
+    of delay on every read path, and the read               assertions, and one buf_2 beside each read     sram_read_edge, sign-off hold and
+    derate scales the Liberty's load slope.                 pin (specification 4.2).                       setup timing
+Q4  The first draft took the end of a precharge    minor    Section 4.2 gives the precharge's own end from SPICE run sram_whole_period at ss
+    that the falling edge had cut as its own                a run whose high phase is longer than it, and  with high phases of one and two
+    length, and said that no deck had completed             states that the kit-netlist decks completed    periods
+    the precharge at ss.                                    theirs at ss and still failed.
 === ============================================== ======== ============================================== ====================================

@@ -30,7 +30,7 @@ HIGH = {"period": 1, "long": 2}
 
 def values(log):
     found = {}
-    for line in open(log):
+    for line in open(log, errors="replace"):
         match = re.match(r"\s*([a-z0-9_]+)\s*=\s*([-+0-9.eE]+)", line)
         if match:
             found.setdefault(match.group(1), float(match.group(2)))
