@@ -3,7 +3,7 @@
   "files": [
     "rtl/trig_pkg.sv",
     "rtl/trig_clock_gate.sv",
-    "rtl/trig_clock_gate_inv.sv",
+    "rtl/trig_port_clock.sv",
     "rtl/trig_sync.sv",
     "rtl/trig_reset_sync.sv",
     "rtl/trig_cfg_word.sv",

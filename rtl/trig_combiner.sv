@@ -1,5 +1,5 @@
 // ==============================================================================
-// trig_combiner.sv    Combiner SRAMs, lookup and event register V
+// trig_combiner.sv    Combiner SRAMs, lookup and port clock requests
 // ==============================================================================
 
 module trig_combiner
@@ -35,10 +35,18 @@ module trig_combiner
   logic                       addr_eval;
   logic [NUM_GROUPS-1:0][7:0] lookup_data;
   logic                       ports_in_reset;
-  logic                       port1_clock_enable;
+  logic                       port1_in_flight;
+  logic                       port1_selected;
+  logic                       port1_park_next;
+  logic                       port1_park;
+  logic                       port1_request;
+  logic                       port1_request_q;
   logic [NUM_GROUPS-1:0]      port0_wait;
+  logic [NUM_GROUPS-1:0]      port0_read_wait;
+  logic [NUM_GROUPS-1:0]      port0_selected;
   logic [NUM_GROUPS-1:0]      port0_park;
-  logic [NUM_GROUPS-1:0]      port0_clock_enable;
+  logic [NUM_GROUPS-1:0]      port0_request;
+  logic [NUM_GROUPS-1:0]      port0_request_q;
 
   // ----------------------------------------------------------------------------
   // Lookup address A
@@ -51,75 +59,119 @@ module trig_combiner
   assign lookup = hit_token & hit_taken & armed;
 
   // ----------------------------------------------------------------------------
-  // Port clock enables
+  // Port clock requests
   // ----------------------------------------------------------------------------
 
-  // A port left selected keeps its last word line on while its clock is low,
-  // which would fight a port 0 write into that row. Each access is therefore
-  // followed, in the cycle after its data are sampled, by one pulse with the
-  // select off. In reset every gate stays open with the selects off, so the
-  // macros' own registers are deselected before the first access.
+  // A request gives one port clock pulse, high from the falling edge in its
+  // cycle for a whole period. Port 1 stays selected on the row of its last
+  // lookup while armed. Once disarmed, and once the last lookup's data are
+  // taken at the decision edge, it gets one pulse with the select off, well
+  // before a port 0 write can cross the bridge. Port 0 gets that pulse in the
+  // cycle after its data are taken. In reset every port clock is held high,
+  // which keeps the word lines off, and the first pulse after the reset has
+  // the select off, because the macros' own registers may hold any value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ports_in_reset <= 1'b1;
-      port0_wait     <= '0;
-      port0_park     <= '0;
+      ports_in_reset  <= 1'b1;
+      port1_selected  <= 1'b1;
+      port1_park      <= 1'b0;
+      port1_request_q <= 1'b1;
+      port0_wait      <= '0;
+      port0_read_wait <= '0;
+      port0_selected  <= '1;
+      port0_request_q <= '1;
     end else begin
-      ports_in_reset <= 1'b0;
-      port0_wait     <= port0_select;
-      port0_park     <= port0_wait;
+      ports_in_reset  <= 1'b0;
+      port1_selected  <= lookup | (port1_selected & ~port1_park);
+      port1_park      <= port1_park_next;
+      port1_request_q <= port1_request;
+      port0_wait      <= port0_select;
+      port0_read_wait <= port0_wait;
+      port0_selected  <= port0_select | (port0_selected & ~port0_park);
+      port0_request_q <= port0_request;
     end
   end
 
-  // The lookup two edges back is event_eval, sampled at the last edge.
-  assign port1_clock_enable = lookup | event_eval | ports_in_reset;
-  assign port0_clock_enable = port0_select | port0_park | {NUM_GROUPS{ports_in_reset}};
+  // The park request is registered, because the request has only half a
+  // cycle to the port clock flops of all six macros.
+  assign port1_in_flight = lookup | addr_eval | event_eval;
+  assign port1_park_next = port1_selected & ~armed & ~port1_in_flight & ~port1_park & ~ports_in_reset;
+  assign port1_request   = lookup | port1_park | ports_in_reset;
 
-  // An access is followed by one cycle with the gate shut, while its data
-  // are sampled, and then by one pulse with the select off.
-  port1_shut : assert property (
-    @(posedge clk) disable iff (!rst_n || test_enable)
-    $past(port1_clock_enable && lookup) |-> !port1_clock_enable
-  ) else $error("port 1 clocked before its data were sampled");
+  assign port0_park    = port0_selected & ~port0_select & ~port0_wait & ~port0_read_wait & ~port0_request_q
+                       & ~{NUM_GROUPS{ports_in_reset}};
+  assign port0_request = port0_select | port0_park | {NUM_GROUPS{ports_in_reset}};
 
-  port1_parked : assert property (
+  // A request in two cycles in a row would merge two pulses into one high
+  // phase and lose the second access.
+  port1_spaced : assert property (
     @(posedge clk) disable iff (!rst_n || test_enable)
-    $past(port1_clock_enable && lookup, 2) |-> port1_clock_enable && !lookup
-  ) else $error("port 1 left selected after its data were sampled");
+    port1_request_q && !$past(ports_in_reset) |-> !port1_request
+  ) else $error("port 1 clock requested in two cycles in a row");
+
+  // The lookup's data are taken by the sequencer at the decision edge, two
+  // edges after the one that ends the lookup cycle, and the macro holds them
+  // until its next rising clock edge.
+  port1_held : assert property (
+    @(posedge clk) disable iff (!rst_n || test_enable)
+    addr_eval || event_eval |-> !port1_request
+  ) else $error("port 1 clocked before its data were taken");
+
+  port1_data_stable : assert property (
+    @(posedge clk) disable iff (!rst_n || test_enable)
+    event_eval |-> $stable(lookup_data)
+  ) else $error("port 1 read data changed in the cycle before the decision edge");
+
+  port1_disarmed : assert property (
+    @(posedge clk) disable iff (!rst_n || test_enable)
+    $past(port1_park_next, 2) && !$past(lookup) |-> $past(port1_request) && !port1_selected
+  ) else $error("port 1 left selected after disarming");
 
   port1_reset : assert property (
     @(posedge clk) disable iff (test_enable)
-    !rst_n && $past(!rst_n) |-> port1_clock_enable && !lookup
-  ) else $error("port 1 not deselected in reset");
+    !rst_n && $past(!rst_n) |-> port1_request && !lookup
+  ) else $error("port 1 clock not held high in reset");
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_port0_rules
-    port0_shut : assert property (
+    port0_spaced : assert property (
       @(posedge clk) disable iff (!rst_n || test_enable)
-      $past(port0_clock_enable[g] && port0_select[g]) |-> !port0_clock_enable[g]
-    ) else $error("port 0 clocked before its data were sampled");
+      port0_request_q[g] && !$past(ports_in_reset) |-> !port0_request[g]
+    ) else $error("port 0 clock requested in two cycles in a row");
+
+    port0_free : assert property (
+      @(posedge clk) disable iff (!rst_n || test_enable)
+      port0_select[g] |-> !port0_selected[g]
+    ) else $error("port 0 accessed before its last access was parked");
 
     port0_parked : assert property (
       @(posedge clk) disable iff (!rst_n || test_enable)
-      $past(port0_clock_enable[g] && port0_select[g], 2) |-> port0_clock_enable[g] && !port0_select[g]
-    ) else $error("port 0 left selected after its data were sampled");
+      $past(port0_select[g], 3) |-> port0_request[g] && !port0_select[g]
+    ) else $error("port 0 not parked in the cycle after its data were taken");
 
     port0_reset : assert property (
       @(posedge clk) disable iff (test_enable)
-      !rst_n && $past(!rst_n) |-> port0_clock_enable[g] && !port0_select[g]
-    ) else $error("port 0 not deselected in reset");
+      !rst_n && $past(!rst_n) |-> port0_request[g] && !port0_select[g]
+    ) else $error("port 0 clock not held high in reset");
+
+    // A port 0 write must never meet port 1 selected, whose access device
+    // would hold the cell against the write.
+    write_apart : assert property (
+      @(posedge clk) disable iff (!rst_n || test_enable)
+      port0_select[g] && port0_write |-> !port1_selected
+    ) else $error("port 0 write while port 1 is selected");
   end
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_sram
     trig_sram_1024x8 u_sram (
       .clk                (clk),
       .test_enable        (test_enable),
-      .port0_clock_enable (port0_clock_enable[g]),
+      .port0_request      (port0_request[g]),
       .port0_enable       (port0_select[g]),
       .port0_write        (port0_write),
       .port0_addr         (port0_addr),
       .port0_wdata        (port0_wdata),
       .port0_rdata        (port0_rdata[g]),
-      .port1_clock_enable (port1_clock_enable),
+      .port1_request      (port1_request),
       .port1_enable       (lookup),
       .port1_addr         ({state, hits[GROUP_HITS*g +: GROUP_HITS]}),
       .port1_rdata        (lookup_data[g])
@@ -142,11 +194,16 @@ module trig_combiner
   end
 
   // ----------------------------------------------------------------------------
-  // Event register V
+  // Events
   // ----------------------------------------------------------------------------
 
-  // A disarm at the address or event edge leaves armed low at the decision
-  // edge, where the sequencer drops the evaluation.
+  // The macros hold their read data from the read until their next rising
+  // clock edge, so the sequencer takes them at the decision edge directly,
+  // in place of an event register. Without a lookup the value is unknown and
+  // the sequencer ignores it.
+  assign events = lookup_data;
+
+  // The tokens keep their own stage beside the macros.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_token      <= 1'b0;
@@ -159,13 +216,6 @@ module trig_combiner
       event_incomplete <= addr_incomplete;
       event_eval       <= addr_eval;
     end
-  end
-
-  // Loaded at every edge without an enable, because the read data arrive
-  // late in the cycle. Without a lookup the value is unknown and the
-  // sequencer ignores it.
-  always_ff @(posedge clk) begin
-    events <= lookup_data;
   end
 
 endmodule

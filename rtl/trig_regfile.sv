@@ -27,6 +27,7 @@ module trig_regfile
 
   logic                  write_op;
   logic                  decode;
+  logic                  sram_wait;
   logic                  sram_read;
   logic [NUM_GROUPS-1:0] window_select;
   logic                  in_window;
@@ -83,19 +84,23 @@ module trig_regfile
   // ----------------------------------------------------------------------------
 
   // A register read ends one edge after the request, a register write two, an
-  // SRAM write two and an SRAM read three, when port 0 data are registered.
+  // SRAM write two and an SRAM read four. The port 0 clock falls one and a half
+  // cycles after the select, and its data are registered one and a half cycles
+  // after that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode      <= 1'b0;
       cfg_write   <= 1'b0;
       sram_select <= '0;
+      sram_wait   <= 1'b0;
       sram_read   <= 1'b0;
       done        <= 1'b0;
     end else begin
       decode      <= request;
       cfg_write   <= decode & write_op & ~refused;
       sram_select <= (decode & ~refused) ? window_select : '0;
-      sram_read   <= |sram_select & ~write_op;
+      sram_wait   <= |sram_select & ~write_op;
+      sram_read   <= sram_wait;
       done        <= finish;
     end
   end
@@ -105,7 +110,7 @@ module trig_regfile
 
   transfer_alone : assert property (
     @(posedge clk) disable iff (!rst_n)
-    request |-> !(decode || cfg_write || (|sram_select) || sram_read || done)
+    request |-> !(decode || cfg_write || (|sram_select) || sram_wait || sram_read || done)
   ) else $error("register request while a transfer is in progress");
 
   // ----------------------------------------------------------------------------
@@ -118,6 +123,13 @@ module trig_regfile
       entry_rdata = entry_rdata | ({8{window_select[g]}} & sram_rdata[g]);
     end
   end
+
+  // The port 0 read data are timed as a two-cycle path from the port clock's
+  // falling edge, so the result may take them only at that second edge.
+  sram_read_edge : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    sram_read |-> $past(|sram_select, 2) && $stable(entry_rdata)
+  ) else $error("port 0 read data taken off their edge or not held");
 
   // No reset. The result changes only at the end of a transfer, before the
   // bridge raises its acknowledge, and holds while the host side samples it.

@@ -397,4 +397,13 @@ module trig_sequencer
   ) else $error("rule copy or counter flag stale at an evaluation");
   // verilator lint_on SYNCASYNCNET
 
+  // The events are the SRAMs' held read data, timed as a two-cycle path from
+  // the port clock's falling edge to the decision edge. At every other edge
+  // nothing that is loaded may depend on them.
+  decision_edge_only : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !evaluate |-> !take && !(|counter_clear) && !(|counter_add) && !(|timer_start)
+                  && !next_decision[D_TRIGGER] && !next_decision[D_SLICE] && !next_decision[D_XTRIG]
+  ) else $error("state, counter, timer or decision loaded from the events off the decision edge");
+
 endmodule
