@@ -30,10 +30,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export TECH_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
-FLOORPLAN_SCRIPTS := flow/frozen_floorplan.tcl flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl \
-                     flow/pdn.tcl flow/supply_pins.tcl
+FLOORPLAN_SCRIPTS := flow/frozen_floorplan.tcl flow/outline.tcl flow/floorplan.tcl flow/pre_floorplan.tcl \
+                     flow/scan_replace.tcl flow/sram_port_hold.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/channel_release.tcl
-CTS_SCRIPTS       := flow/pre_cts.tcl flow/tie_padding.tcl flow/sram_clock_gates.tcl flow/sram_pins.tcl \
+CTS_SCRIPTS       := flow/pre_cts.tcl flow/tie_padding.tcl flow/sram_port_cells.tcl flow/sram_pins.tcl \
                      flow/crossing_hold.tcl flow/cts_repair.tcl
 ROUTE_SCRIPTS     := flow/tie_padding.tcl flow/route_layers.tcl flow/post_global_route.tcl \
                      flow/route_antennas.tcl
@@ -61,7 +61,7 @@ include eco/revb.mk
 all: route gds views image
 	$(MAKE) --no-print-directory revb-route
 
-.PHONY: all synth floorplan place cts grt route eco eco-margin gds views image check-floorplan clock-report clock-check equiv early ci signoff clean
+.PHONY: all synth floorplan place cts grt route eco eco-margin gds views image check-floorplan utilization clock-report clock-check equiv early ci signoff clean
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -286,13 +286,26 @@ LAYOUT ?= $(BUILD_DIR)/trig_placed.def
 check-floorplan: $(if $(filter $(BUILD_DIR)/%,$(LAYOUT)),$(LAYOUT))
 	LAYOUT=$(LAYOUT) $(call run_layout_script,flow/check_floorplan.tcl)
 
+# Utilization of the routed layout: the floorplan check's own measure (cell
+# area with the tree, repair and taps, without fill and decap, over the core
+# less the SRAMs) on the final DEF. Only that line is read; the check's other
+# items judge the placed layout and are not taken from this run.
+utilization: $(BUILD_DIR)/final.def
+	mkdir -p $(LOG_DIR)
+	-LAYOUT=$< $(call run_layout_script,flow/check_floorplan.tcl) > $(LOG_DIR)/utilization.log 2>&1
+	grep -E '^pass utilization|^FAIL utilization' $(LOG_DIR)/utilization.log
+
 # Clock windows on the tree's database, or on a placed layout given as
 # CLOCK_LAYOUT, with estimated wires.
 CLOCK_LAYOUT ?= $(RESULTS_DIR)/4_cts.odb
 clock-report: $(if $(filter $(BUILD_DIR)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
 	mkdir -p $(LOG_DIR)
-	LAYOUT=$(CLOCK_LAYOUT) $(call run_layout_script,flow/clock_report.tcl) > $(LOG_DIR)/clock_report.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|CLOCK|clock|core_clk|hclk|u_combiner|Error)' $(LOG_DIR)/clock_report.log; exit $$status
+	status=0; : > $(LOG_DIR)/clock_report.log; \
+	for corner in slow fast; do \
+	  LAYOUT=$(CLOCK_LAYOUT) CLOCK_CORNERS=$$corner $(call run_layout_script,flow/clock_report.tcl) \
+	    >> $(LOG_DIR)/clock_report.log 2>&1 || status=1; \
+	done; \
+	grep -E '^(pass|FAIL|CLOCK|clock|core_clk|hclk|u_combiner|Error)' $(LOG_DIR)/clock_report.log; exit $$status
 
 # The same on the final layout, timed in OpenROAD on the parasitics of the last
 # sign-off timing run. The router's own extraction differed from those by more
@@ -300,9 +313,13 @@ clock-report: $(if $(filter $(BUILD_DIR)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
 SIGNOFF_PARASITICS ?= $(PROJECT_DIR)/build/signoff/route_timing/parasitics
 clock-check: $(BUILD_DIR)/final.def
 	mkdir -p $(LOG_DIR)
-	LAYOUT=$< SLOW_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef FAST_SPEF=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl > $(LOG_DIR)/clock_check.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|CLOCK|clock|core_clk|hclk|u_combiner|Error)' $(LOG_DIR)/clock_check.log; exit $$status
+	status=0; : > $(LOG_DIR)/clock_check.log; \
+	for corner in slow fast; do \
+	  LAYOUT=$< SLOW_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef FAST_SPEF=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef \
+	    CLOCK_CORNERS=$$corner $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl \
+	    >> $(LOG_DIR)/clock_check.log 2>&1 || status=1; \
+	done; \
+	grep -E '^(pass|FAIL|CLOCK|clock|core_clk|hclk|u_combiner|Error)' $(LOG_DIR)/clock_check.log; exit $$status
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies stop the flow here.
@@ -371,7 +388,7 @@ function:
 	  --out build/signoff/function -j $(NUM_CORES)
 
 ci: function
-	$(MAKE) unit-sequencer
+	$(MAKE) unit-sequencer sram-model-check
 	$(MAKE) place check-placed check-floorplan equiv scan-check xcheck
 	signoff run signoff/trig.toml --early $(BUILD_DIR)/trig_placed.def --out build/signoff/ci_early -j $(NUM_CORES)
 
@@ -391,6 +408,7 @@ signoff: route gds views image
 	$(MAKE) -o $(BUILD_DIR)/final.def clock-check SIGNOFF_PARASITICS=$(PROJECT_DIR)/build/signoff/trig/parasitics || status=1; \
 	$(MAKE) check-placed check-floorplan equiv xcheck || status=1; \
 	$(MAKE) scan-check NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v || status=1; \
+	$(MAKE) -o $(BUILD_DIR)/final.def utilization || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	exit $$status
 
@@ -434,3 +452,42 @@ unit-sequencer:
 	$(call run_simulator,$(UNIT_DIR)/sources.f,trig_sequencer_tb,$(UNIT_DIR)/unit.log); \
 	  status=$$?; grep -E "^UNIT|^unit run" $(UNIT_DIR)/unit.log | tail -21; \
 	  grep -q "^UNIT PASS" $(UNIT_DIR)/unit.log || status=1; exit $$status
+
+# ------------------------------------------------------------------------------
+# Unit testbench of the SRAM model
+# ------------------------------------------------------------------------------
+
+# The legal sequence must end clean, and each illegal one must fail on its own
+# port rule and on no other. The part of a case's name before the dot is the
+# rule it breaks. The kit's model is renamed into the build folder and runs
+# beside ours, so that every change of the read data is compared.
+SRAM_UNIT_DIR   := $(UNIT_DIR)/sram_model
+SRAM_UNIT_CASES := clock-grid pulse-width reset-hold reset-park.late reset-park.selected \
+                   port0-park.late port0-park.early port0-park.selected port1-spacing \
+                   write-meets-lookup lookup-meets-write
+
+.PHONY: sram-model-check
+
+sram-model-check:
+	mkdir -p $(SRAM_UNIT_DIR)
+	sed 's/^module $(SRAM)\b/module sram_kit_reference/' $(SRAM_MODEL) > $(SRAM_UNIT_DIR)/sram_kit_reference.v
+	grep -q '^module sram_kit_reference' $(SRAM_UNIT_DIR)/sram_kit_reference.v
+	printf '%s\n' $(abspath tb/trig_sram_model.sv) $(SRAM_UNIT_DIR)/sram_kit_reference.v \
+	  $(abspath tests/trig_sram_model_tb.sv) > $(SRAM_UNIT_DIR)/sources.f
+	status=0; \
+	for case in legal $(SRAM_UNIT_CASES); do \
+	  log=$(SRAM_UNIT_DIR)/$$case.log; \
+	  printf '%s\n' -f $(SRAM_UNIT_DIR)/sources.f +case=$$case > $(SRAM_UNIT_DIR)/$$case.f; \
+	  $(call run_simulator,$(SRAM_UNIT_DIR)/$$case.f,trig_sram_model_tb,$$log); \
+	  exit_status=$$?; \
+	  expected=$${case%%.*}; [ $$case = legal ] && expected=; \
+	  seen=$$(grep -o 'port rule [a-z0-9-]*' $$log | cut -d' ' -f3 | sort -u | tr '\n' ' ' | sed 's/ $$//'); \
+	  if ! grep -q "^UNIT CASE $$case DONE" $$log; then verdict="FAIL, bench did not finish clean"; \
+	  elif [ "$$seen" != "$$expected" ]; then verdict="FAIL, rules seen: $${seen:-none}"; \
+	  elif [ -z "$$expected" ] && [ $$exit_status -ne 0 ]; then verdict="FAIL, exit status $$exit_status"; \
+	  elif [ -n "$$expected" ] && [ $$exit_status -eq 0 ]; then verdict="FAIL, exit status 0"; \
+	  else verdict="pass, rules seen: $${seen:-none}"; fi; \
+	  echo "sram model $$case: $$verdict"; \
+	  case "$$verdict" in FAIL*) status=1;; esac; \
+	done; \
+	exit $$status

@@ -73,6 +73,7 @@ revb-checks: revb-route
 	$(revb_make) -o $(REVB_BUILD)/final.def clock-check SIGNOFF_PARASITICS=$(PROJECT_DIR)/build/signoff/trig_revb/parasitics || status=1; \
 	$(revb_make) check-placed check-floorplan equiv xcheck || status=1; \
 	$(revb_make) scan-check NETLIST=$(REVB_BUILD)/views/$(DESIGN_NAME).v || status=1; \
+	$(revb_make) -o $(REVB_BUILD)/final.def utilization || status=1; \
 	exit $$status
 
 revb-signoff: revb-route

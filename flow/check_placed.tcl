@@ -96,9 +96,10 @@ foreach net {VDD VSS} {
 # Resets of SRAM and clock-gate drivers
 # ------------------------------------------------------------------------------
 
-# A flop with an asynchronous clear or preset that feeds an SRAM input or a
-# clock-gate enable could change it inside the sampling window when a reset is
-# asserted. Each such pin's fan-in is traced through logic to its flops.
+# A flop with an asynchronous clear or preset that feeds an SRAM input, a
+# clock-gate enable or a port clock flop could change it inside the sampling
+# window when a reset is asserted. Each such pin's fan-in is traced through
+# logic to its flops.
 proc driving_flops {iterm} {
   set flops {}
   set seen  [dict create]
@@ -135,6 +136,8 @@ foreach inst [$block getInsts] {
     }]
   } elseif {[string match "*sdlclkp*" $master]} {
     set pins [list [$inst findITerm GATE]]
+  } elseif {[string match "*.u_port?_clock.u_flop" [$inst getName]]} {
+    set pins [list [$inst findITerm D]]
   } else {
     continue
   }

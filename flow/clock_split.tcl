@@ -3,9 +3,8 @@
 # ==============================================================================
 
 # A clock net over the target is mended in one of two ways.
-# - With one load, its driver takes the next larger size of its cell. The
-#   SRAM port clock gates drive one macro clock pin each, which read up to
-#   149 ps from an sdlclkp_1.
+# - With one load, its driver takes the next larger size of its cell, as for
+#   an SRAM port clock buffer, which drives one macro clock pin.
 # - With more loads, the wire is the cause, and a larger driver was seen not
 #   to cure it: a buf_12 that drove 12 clock gates and one buffer 190 um away
 #   read 156.6 ps, and 152.3 ps as a buf_16. In run r20 one configuration
@@ -19,8 +18,8 @@
 # net whose pins changed. It is run on the routed layout with that corner's
 # extraction loaded, after global_route -start_incremental.
 
-# The next larger size of a cell, such as sky130_fd_sc_hd__sdlclkp_4 for
-# sky130_fd_sc_hd__sdlclkp_2, or "" where it is the largest
+# The next larger size of a cell, such as sky130_fd_sc_hd__clkbuf_8 for
+# sky130_fd_sc_hd__clkbuf_4, or "" where it is the largest
 proc larger_size {master} {
   if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size]} { return "" }
   set best ""
@@ -88,8 +87,8 @@ proc split_clock_nets {corner limit} {
       utl::info FLW 972 [format "clock net %s read %.1f ps on %d loads: %s from %s to %s" \
         $name [expr {$slew * 1000}] [llength $loads] [$source getName] \
         [[$source getMaster] getName] [$larger getName]]
-      # A driver held from repair, such as an SRAM port clock gate, is freed
-      # for the swap alone; a larger gate only brings its clock earlier.
+      # A driver held from repair, such as an SRAM port clock buffer, is freed
+      # for the swap alone; a larger buffer only brings its clock earlier.
       set held [$source isDoNotTouch]
       if {$held} { $source setDoNotTouch 0 }
       $source swapMaster $larger

@@ -41,7 +41,7 @@ export FAST_LIB_FILES      = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # frozen_floorplan.tcl. Rev B starts from rev A's floorplan database, written
 # without its standard cells, and keeps all of it.
 export REVISION           ?= a
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/pre_floorplan.tcl
 ifeq ($(REVISION),b)
 export FLOORPLAN_DEF       = $(REVA_FLOORPLAN)
 export UTILIZATION_TARGET  = 45

@@ -60,16 +60,17 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # The tree balances each port clock inverter's input with the registers, but
-# the inverter and the clock gate behind it add about 0.4 ns at the slow
-# corner, one leaf buffer's delay, so a port clock fell up to 0.35 ns after its
-# capture registers (run r17). Each inverter therefore takes its clock from
-# the net that feeds its leaf buffer, one level up the tree.
+# the inverter, flop and clock buffer behind it add a leaf buffer's delay and
+# more at the slow corner, which comes off the read's share of the two cycles
+# to the decision edge. Each inverter therefore takes its clock from the net
+# that feeds its leaf buffer, one level up the tree.
 set moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach port {0 1} {
-    set gate     [driver_of [[$inst findITerm clk$port] getNet]]
-    set inverter [driver_of [[$gate findITerm CLK] getNet]]
+    set buffer   [driver_of [[$inst findITerm clk$port] getNet]]
+    set flop     [driver_of [[$buffer findITerm A] getNet]]
+    set inverter [driver_of [[$flop findITerm CLK] getNet]]
     set input    [$inverter findITerm A]
     set leaf     [driver_of [$input getNet]]
     if {$leaf eq "" || [$leaf findITerm A] eq "NULL" || [$leaf findITerm X] eq "NULL"} {
@@ -77,7 +78,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set upper [[$leaf findITerm A] getNet]
-    # The inverter is held from repair (sram_clock_gates.tcl), so it is
+    # The inverter is held from repair (sram_port_cells.tcl), so it is
     # freed for the move alone.
     $inverter setDoNotTouch 0
     $input disconnect

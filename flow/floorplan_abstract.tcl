@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   incr removed
 }

@@ -3,4 +3,4 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] tie_padding.tcl]
-source [file join [file dirname [info script]] sram_clock_gates.tcl]
+source [file join [file dirname [info script]] sram_port_cells.tcl]

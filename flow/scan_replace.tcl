@@ -18,6 +18,8 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]*)_(\d+)$} $name -> prefix kind drive]} continue
+  # The SRAM port clock flops make clocks, and shift holds them at 0.
+  if {[string match "*.u_port?_clock.u_flop" [$inst getName]]} continue
 
   set twin "NULL"
   foreach size [list $drive 1 2 4] {

@@ -34,6 +34,25 @@ name = "shift"
 sdc  = ["constraints/trig_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# SRAM port clocks
+# ------------------------------------------------------------------------------
+
+# Each SRAM port clock is generated from core_clk's falling edges and is high
+# for one core period. The timer repeats it every two periods, which is
+# core_clk's own limit for each of its edges (specification, section 4.2).
+[[timing.clock]]
+name           = "sram_g*_clk*"
+modes          = ["func"]
+period_ns      = 26.666
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name           = "sram_g*_clk*"
+modes          = ["shift"]
+period_ns      = 80.0
+uncertainty_ns = [0.05, 0.4]
+
+# ------------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ------------------------------------------------------------------------------
 
@@ -81,9 +100,12 @@ output_ns = [0.0, 10.0]
 
 # The run-time copy of the LEF that the layout was made with, whose inputs
 # carry an antenna gate area, so that the antenna check covers the SRAM pins.
+# The simulation model behaves as the kit's and fails a run that breaks a
+# rule of the port clocks at the macro pins.
 [[macro]]
-name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef  = "build/trig_revb/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef   = "build/trig_revb/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = "tb/trig_sram_model.sv"
 
 [[timing.macro_pin]]
 name   = ["u_combiner.g_sram*.u_sram.u_macro/addr0*",
