@@ -39,9 +39,10 @@ read_rtl -top trig_top {*}$::env(RTL_FILES)
 link_design trig_top
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Every configuration word keeps its own clock gate, also one whose enable is
-# held, which synthesis would otherwise remove.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_2"]
+# Every cell that the RTL instantiates stays as written: the configuration
+# words' clock gates, also one whose enable is held, which synthesis would
+# otherwise remove, and the SRAM port clock cells and read buffers.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*"]
 
 # ------------------------------------------------------------------------------
 # Build and reports
