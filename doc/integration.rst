@@ -101,16 +101,31 @@ The block has two clocks, each from its own port. They are listed below.
 ============ ====================== ================== =====================================================
 Clock        Period                 Source             Notes
 ============ ====================== ================== =====================================================
-``core_clk`` 13.333 ns (75 MHz)     chip clock, shared core_clk's low phase at the pin must be at least 6.1 ns,
-                                    by both instances  because the SRAM ports precharge in it (duty cycle
-                                                       at most 54% high)
+``core_clk`` 13.333 ns (75 MHz)     chip clock, shared high phase at least 5.8 ns and low phase at least
+                                    by both instances  4.9 ns at the pin (section 5.1)
 ``hclk``     20 ns (50 MHz)         fabric clock       asynchronous to core_clk
 ============ ====================== ================== =====================================================
 
+5.1 Duty cycle
+--------------
+
+Each SRAM port clock rises and falls at falling edges of core_clk and stays
+high for one whole period, so the SRAMs' precharge does not rest on
+core_clk's duty cycle. The falling edge still divides two kinds of path,
+and the duty cycle may move it only by their slack at the slow corner (run
+r24, the smaller of the two revisions). The paths from the registers to the
+SRAM inputs and the port clock flops have core_clk's high phase, with
+0.877 ns of slack, so the high phase must be at least 5.8 ns. The SRAM read
+and the rule logic after it have one period plus the low phase, with
+1.765 ns of slack, so the low phase must be at least 4.9 ns.
+
+5.2 Distribution
+----------------
+
 Both instances must take core_clk from one source, because the cross-trigger
-is synchronous to it. The mean insertion delay of core_clk at the port
-registers is 3.52 ns (rev A) and 3.13 ns (rev B) at the slow corner, and
-hclk's is 0.21 ns and 0.38 ns less (run r21). The port budgets count from
+is synchronous to it. The mean insertion delay of core_clk at the
+registers is 3.31 ns (rev A) and 2.95 ns (rev B) at the slow corner (run
+r24), and hclk's tree is balanced to it. The port budgets count from
 the mean clock arrival at the port registers, so the chip's clock tree should
 reach both instances and their neighbours with the same latency. In scan shift
 the tester drives both clock ports at 25 MHz in phase.
@@ -161,7 +176,7 @@ are estimates.
 ======================================== ===============================================================
 Figure                                   Basis
 ======================================== ===============================================================
-SRAM read, A to V and port 0 read paths  Liberty delay derated by 21.1 to the slow-corner SPICE estimate
+SRAM read, A to D and port 0 read paths  Liberty delay derated by 21.1 to the slow-corner SPICE estimate
                                          of the extracted layout (Sabang-TRIG specification, section 4.2)
 SRAM input setup and hold                typical Liberty, derated by 10%
 SRAM precharge, minimum high pulse       SPICE estimate (specification, section 4.2)
@@ -170,8 +185,10 @@ block power                              sign-off power on the workload run, typ
 ======================================== ===============================================================
 
 One risk of the macro stays open. With its extracted layout at ss 1.60 V
-100 C, the SPICE estimate reads wrong bits on both ports: the sense amplifier
-latch keeps its last decision, and the precharge runs past core_clk's high
-phase (specification, section 4.2, run sram_layout). No derate covers a
-wrong bit, so the slow-corner SRAM read is not signed off. At tt and ff every
-read of that estimate is right.
+100 C and the port clocks high for a whole period, the SPICE estimate reads
+every port 0 access right, but port 1 keeps bits that must fall from one to
+zero in three of four reads, because its sense amplifier still leans towards
+its last decision when it is enabled (specification, section 4.2, run
+sram_whole_period). With two periods high every read was right, which the
+loop cannot give. No derate covers a wrong bit, so the slow-corner lookup
+read is not signed off. At tt and ff every read of that estimate is right.

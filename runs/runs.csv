@@ -40,3 +40,5 @@ r22_read_derate,8ed9ca9 rev A (taken back),sign-off (whole),0.795,0.000,0.101,0,
 r22_read_derate,8ed9ca9 rev B (taken back),sign-off (whole; fail),1.000,0.000,0.087,0,0,
 r23_read_derate_closed,4ec2917 rev A,sign-off (whole),1.094,0.000,0.131,0,0,436948
 r23_read_derate_closed,4ec2917 rev B,sign-off (whole),1.265,0.000,0.124,0,0,468050
+r24_whole_period_port_clocks,8064abf rev A,sign-off (whole),0.833,0.000,0.109,0,0,438662
+r24_whole_period_port_clocks,8064abf rev B,sign-off (whole),0.899,0.000,0.134,0,0,470367
