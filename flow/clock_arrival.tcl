@@ -20,7 +20,7 @@ proc rise_arrival {pin corner} {
 }
 
 # Clock pins of the registers that capture the read data of one SRAM port,
-# directly (event registers V) or through the read-back mux (port 0).
+# through the rule logic (port 1) or the read-back mux (port 0).
 proc capture_clock_pins {sram port} {
   set outputs [get_pins -of_objects $sram -filter "name =~ dout${port}*"]
   set pins {}
