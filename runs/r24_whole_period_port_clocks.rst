@@ -130,8 +130,18 @@ so core_clk's high phase must be at least 5.8 ns and its low phase at least
 4.9 ns, in place of the low phase of 6.1 ns that the release 1.1 clocking
 needed (integration notes, section 5.1).
 
-6. Open
-=======
+6. Clean clone and release
+==========================
+
+``make signoff NUM_CORES=8`` on a clean clone of ``0e625c2`` with an empty
+HOME gave SIGNOFF PASS on both revisions, every own check passing and final
+DEFs byte-identical to this run's, in 33 minutes. ``signoff run --release``
+at ``187b31c`` gave SIGNOFF PASS on both, with ``release: true`` and nothing
+not run: release 1.2. CI (``.ci/run``) passed on a clean clone of
+``187b31c`` in 5 minutes 39 seconds.
+
+7. Open
+========
 
 * The slow-corner read of port 1 (run sram_whole_period) stays in
   ``signoff/pending``.
