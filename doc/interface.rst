@@ -329,7 +329,8 @@ configuration words, which have no reset and are undefined after power-up.
 Address             Register        Type Contents
 =================== =============== ==== =====================================================================
 0x0000              ID              RO   0x5452_4947
-0x0004              REVISION        RO   [7:0] 0x0A for rev A, [15:8] number of masked comparators, [23:16] 12
+0x0004              REVISION        RO   [7:0] 0x0A for rev A, [15:8] number of masked comparators, [23:16] 12,
+                                         [31:24] metal revision, 0 in the base layers
 0x0008              CTRL            RW   [0] ARM, [1] DEFAULT_KEEP, reset value 0x2
 0x0010              STATUS          RO   [3:0] STATE, [4] ARMED, [5] TRIGGERED, [7:6] cross-trigger latches
 0x0020 + 4k         COUNTER k       RO   counter k, k = 0 to 3
@@ -345,8 +346,10 @@ Address             Register        Type Contents
 0x1000 + 4096g + 4a SRAM g entry a  cfg  [7:0] entry a, a = 0 to 1023, g = 0 to 5
 =================== =============== ==== =====================================================================
 
-Bits that a register does not define read 0. A configuration word reads back
-the value written.
+Bits that a register does not define read 0. The metal revision is 0 in the
+base layers of each revision and is raised by one with each metal-only change
+of that base (Sabang-TRIG specification, floorplan and clocking, section
+12.5). A configuration word reads back the value written.
 
 7. Resets
 =========
