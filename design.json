@@ -7,6 +7,7 @@
     "rtl/trig_sync.sv",
     "rtl/trig_reset_sync.sv",
     "rtl/trig_cfg_word.sv",
+    "rtl/trig_metal_revision.sv",
     "rtl/trig_sram_1024x8.sv",
     "rtl/trig_ingress.sv",
     "rtl/trig_stream_delay.sv",

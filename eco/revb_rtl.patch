@@ -1,7 +1,8 @@
-diff -u a/design.json b/design.json
+diff --git a/design.json b/design.json
+index 71c8405..8b46682 100644
 --- a/design.json
 +++ b/design.json
-@@ -12,6 +12,7 @@
+@@ -13,6 +13,7 @@
      "rtl/trig_stream_delay.sv",
      "rtl/trig_hdr_extract.sv",
      "rtl/trig_mask_cmp.sv",
@@ -9,10 +10,11 @@ diff -u a/design.json b/design.json
      "rtl/trig_range_cmp.sv",
      "rtl/trig_type_hit.sv",
      "rtl/trig_cmp_bank.sv",
-diff -u a/rtl/trig_cmp_bank.sv b/rtl/trig_cmp_bank.sv
+diff --git a/rtl/trig_cmp_bank.sv b/rtl/trig_cmp_bank.sv
+index 2bf3792..cb3447a 100644
 --- a/rtl/trig_cmp_bank.sv
 +++ b/rtl/trig_cmp_bank.sv
-@@ -13,6 +13,7 @@
+@@ -13,6 +13,7 @@ module trig_cmp_bank
    input  logic [15:2]  cfg_addr,
    input  logic [31:0]  cfg_wdata,
    output logic [31:0]  cfg_rdata,
@@ -20,7 +22,7 @@ diff -u a/rtl/trig_cmp_bank.sv b/rtl/trig_cmp_bank.sv
    input  logic         win_token,
    input  logic         win_taken,
    input  logic         win_incomplete,
-@@ -28,10 +29,14 @@
+@@ -28,10 +29,14 @@ module trig_cmp_bank
    output logic [35:0]  hits
  );
  
@@ -39,10 +41,11 @@ diff -u a/rtl/trig_cmp_bank.sv b/rtl/trig_cmp_bank.sv
  
    // ----------------------------------------------------------------------------
    // Masked comparators, slots 0 to 15
-@@ -98,6 +103,34 @@
+@@ -97,6 +102,34 @@ module trig_cmp_bank
+     .hits         (slot_hit[SLOT_TYPE +: 6])
    );
  
-   // ----------------------------------------------------------------------------
++  // ----------------------------------------------------------------------------
 +  // Counted comparators, slots 34 and 35
 +  // ----------------------------------------------------------------------------
 +
@@ -70,11 +73,10 @@ diff -u a/rtl/trig_cmp_bank.sv b/rtl/trig_cmp_bank.sv
 +    );
 +  end
 +
-+  // ----------------------------------------------------------------------------
+   // ----------------------------------------------------------------------------
    // Read back
    // ----------------------------------------------------------------------------
- 
-@@ -109,6 +142,9 @@
+@@ -109,6 +142,9 @@ module trig_cmp_bank
      for (int r = 0; r < NUM_RANGE_CMP; r++) begin
        cfg_rdata = cfg_rdata | range_rdata[r];
      end
@@ -84,7 +86,7 @@ diff -u a/rtl/trig_cmp_bank.sv b/rtl/trig_cmp_bank.sv
    end
  
    // ----------------------------------------------------------------------------
-@@ -119,19 +155,16 @@
+@@ -119,19 +155,16 @@ module trig_cmp_bank
    // never changes inside the macro's sampling window.
    always_ff @(posedge clk) begin
      if (!rst_sync_n) begin
@@ -112,7 +114,9 @@ diff -u a/rtl/trig_cmp_bank.sv b/rtl/trig_cmp_bank.sv
 -  assign hits[NUM_HITS-1:SLOT_SPARE] = '0;
 -
  endmodule
-diff -u a/rtl/trig_count_cmp.sv b/rtl/trig_count_cmp.sv
+diff --git a/rtl/trig_count_cmp.sv b/rtl/trig_count_cmp.sv
+new file mode 100644
+index 0000000..7bec6f0
 --- /dev/null
 +++ b/rtl/trig_count_cmp.sv
 @@ -0,0 +1,123 @@
@@ -239,10 +243,11 @@ diff -u a/rtl/trig_count_cmp.sv b/rtl/trig_count_cmp.sv
 +  assign cfg_rdata   = match_rdata | {16'b0, target_read ? target : 16'b0} | {16'b0, count_read ? count : 16'b0};
 +
 +endmodule
-diff -u a/rtl/trig_pkg.sv b/rtl/trig_pkg.sv
+diff --git a/rtl/trig_pkg.sv b/rtl/trig_pkg.sv
+index ae2db2b..b665c58 100644
 --- a/rtl/trig_pkg.sv
 +++ b/rtl/trig_pkg.sv
-@@ -10,6 +10,7 @@
+@@ -10,6 +10,7 @@ package trig_pkg;
  
    localparam int NUM_MASK_CMP  = 16;
    localparam int NUM_RANGE_CMP = 12;
@@ -250,7 +255,7 @@ diff -u a/rtl/trig_pkg.sv b/rtl/trig_pkg.sv
    localparam int NUM_GROUPS    = 6;
    localparam int NUM_HITS      = 36;
    localparam int NUM_EVENTS    = 48;
-@@ -31,7 +32,7 @@
+@@ -31,7 +32,7 @@ package trig_pkg;
    localparam int SLOT_PROTO  = 31;
    localparam int SLOT_ERROR  = 32;
    localparam int SLOT_KCHAR  = 33;
@@ -259,7 +264,7 @@ diff -u a/rtl/trig_pkg.sv b/rtl/trig_pkg.sv
  
    // ----------------------------------------------------------------------------
    // Stream word, as carried by the input register and the delay line
-@@ -106,10 +107,10 @@
+@@ -106,11 +107,11 @@ package trig_pkg;
    localparam logic [15:0] A_RULE          = 16'h0100;   // 64 words, 4 * (4 * state + rule)
    localparam logic [15:0] A_RANGE         = 16'h0200;   // 12 blocks of 16 bytes
    localparam logic [15:0] A_MASK_CMP      = 16'h0400;   // 16 blocks of 64 bytes
@@ -270,12 +275,14 @@ diff -u a/rtl/trig_pkg.sv b/rtl/trig_pkg.sv
    localparam logic [31:0] ID_VALUE       = 32'h5452_4947;
 -  localparam logic [7:0]  REVISION_CODE  = 8'h0A;
 +  localparam logic [7:0]  REVISION_CODE  = 8'h0B;
+   localparam logic [7:0]  METAL_REVISION = 8'h00;
  
  endpackage
-diff -u a/rtl/trig_top.sv b/rtl/trig_top.sv
+diff --git a/rtl/trig_top.sv b/rtl/trig_top.sv
+index 20d8342..21e828b 100644
 --- a/rtl/trig_top.sv
 +++ b/rtl/trig_top.sv
-@@ -196,6 +196,7 @@
+@@ -196,6 +196,7 @@ module trig_top
      .cfg_addr       (cfg_addr),
      .cfg_wdata      (cfg_wdata),
      .cfg_rdata      (cmp_rdata),

@@ -111,5 +111,6 @@ package trig_pkg;
 
   localparam logic [31:0] ID_VALUE       = 32'h5452_4947;
   localparam logic [7:0]  REVISION_CODE  = 8'h0A;
+  localparam logic [7:0]  METAL_REVISION = 8'h00;
 
 endpackage

@@ -36,6 +36,7 @@ module trig_regfile
   logic                  finish;
   logic [31:0]           local_rdata;
   logic [7:0]            entry_rdata;
+  logic [7:0]            metal_revision;
 
   // ----------------------------------------------------------------------------
   // Request
@@ -65,6 +66,12 @@ module trig_regfile
     assign window_select[g] = cfg_addr[15:12] == A_SRAM[15:12] + 4'(g);
   end
 
+  trig_metal_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_metal_revision (
+    .value (metal_revision)
+  );
+
   assign in_window     = |window_select;
   assign refused       = write_op & armed & (cfg_addr != A_CTRL[15:2]);
   assign register_read = decode & ~write_op & ~in_window;
@@ -75,7 +82,7 @@ module trig_regfile
       local_rdata = ID_VALUE;
     end
     if (cfg_addr == A_REVISION[15:2]) begin
-      local_rdata = {8'd0, 8'(NUM_RANGE_CMP), 8'(NUM_MASK_CMP), REVISION_CODE};
+      local_rdata = {metal_revision, 8'(NUM_RANGE_CMP), 8'(NUM_MASK_CMP), REVISION_CODE};
     end
   end
 
