@@ -31,8 +31,10 @@ export TECH_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
 FLOORPLAN_SCRIPTS := flow/frozen_floorplan.tcl flow/outline.tcl flow/floorplan.tcl flow/pre_floorplan.tcl \
-                     flow/scan_replace.tcl flow/sram_port_hold.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
-PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/channel_release.tcl
+                     flow/scan_replace.tcl flow/sram_port_hold.tcl flow/metal_revision_hold.tcl flow/tapcell.tcl \
+                     flow/pdn.tcl flow/supply_pins.tcl
+PLACE_SCRIPTS     := flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/place_repair.tcl \
+                     flow/channel_release.tcl
 CTS_SCRIPTS       := flow/pre_cts.tcl flow/tie_padding.tcl flow/sram_port_cells.tcl flow/sram_pins.tcl \
                      flow/crossing_hold.tcl flow/cts_repair.tcl
 ROUTE_SCRIPTS     := flow/tie_padding.tcl flow/route_layers.tcl flow/post_global_route.tcl \

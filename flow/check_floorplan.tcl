@@ -313,9 +313,10 @@ proc next_stage {net} {
   return $found
 }
 
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 
 set lengths {}
@@ -370,6 +371,88 @@ if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   result [expr {[llength $lengths] == 4 && $spread <= 8}] chain_balance "lengths $lengths, spread $spread, limit 8"
 }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Clusters and kinds of the specification (section 12). Every input is tied
+# to its cluster's LO, except the flop's clock, and every output is open.
+set cluster_kinds {inv_2 2 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_1 1 mux2_1 1 buf_4 1 sdfrtp_1 1 conb_1 1}
+set named_clusters {decision output registers}
+set cluster_target 34
+set clusters [dict create]
+set spare_flops {}
+set loose {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(.+)_([a-z0-9]+_[0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} continue
+  dict lappend clusters $cluster $kind
+  if {$kind eq "sdfrtp_1"} { lappend spare_flops $inst }
+  set tie [$block findNet spare_${cluster}_tie_lo]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$kind eq "conb_1"} {
+      set ok [expr {$pin eq "HI" ? $net eq "NULL" : $net eq $tie}]
+    } elseif {$kind eq "sdfrtp_1" && $pin eq "CLK"} {
+      set ok [expr {$net ne "NULL" && $net ne $tie}]
+    } elseif {[$iterm isInputSignal]} {
+      set ok [expr {$net eq $tie}]
+    } else {
+      set ok [expr {$net eq "NULL"}]
+    }
+    if {!$ok} { lappend loose "[$inst getName]/$pin" }
+  }
+}
+set incomplete {}
+dict for {cluster kinds} $clusters {
+  set target $cluster_kinds
+  if {$cluster in $named_clusters} { lappend target sdlclkp_1 1 }
+  set found [dict create]
+  foreach kind $kinds { dict incr found $kind }
+  foreach {kind count} $target {
+    if {![dict exists $found $kind] || [dict get $found $kind] != $count} { lappend incomplete $cluster }
+  }
+  if {[dict size $found] != [dict size $target]} { lappend incomplete $cluster }
+}
+set missing_named [lmap name $named_clusters { if {[dict exists $clusters $name]} continue; set name }]
+result [expr {[dict size $clusters] == $cluster_target && ![llength $incomplete] && ![llength $missing_named]}] \
+  spare_clusters "[dict size $clusters] clusters, target $cluster_target with $named_clusters;\
+ incomplete: [expr {[llength $incomplete] ? [lsort -unique $incomplete] : "none"}]"
+result [expr {![llength $loose]}] spare_ties \
+  "[llength $loose] spare pins not tied or left as specified[expr {[llength $loose] ? ", [lindex $loose 0] first" : ""}]"
+
+# Distance along x and y from each register to the nearest spare flop
+set reach_limit [expr {$::env(SPARE_REACH) * $dbu}]
+set farthest 0
+set farthest_name none
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![string match *__*df* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set nearest -1
+  foreach flop $spare_flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+}
+result [expr {[llength $spare_flops] && $farthest <= $reach_limit}] spare_reach \
+  [format "farthest register %.1f um from a spare flop (%s), bound %s um" [um $farthest] $farthest_name $::env(SPARE_REACH)]
+
+# Metal revision ties: LO wired, HI open
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match "u_regfile.u_metal_revision.g_bit*.u_tie" [$inst getName]]} continue
+  set high [[$inst findITerm HI] getNet]
+  set low  [[$inst findITerm LO] getNet]
+  if {$low ne "NULL" && [llength [$low getITerms]] > 1 && ($high eq "NULL" || [llength [$high getITerms]] == 1)} { incr ties }
+}
+result [expr {$ties == 8}] metal_revision "$ties of 8 metal revision ties wired to LO with HI open"
 
 # ------------------------------------------------------------------------------
 # Verdict

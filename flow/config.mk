@@ -88,9 +88,11 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export SLEW_MARGIN            = 10
 export CAP_MARGIN             = 10
 
-# scan chains
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+# Scan chains, then spare clusters. The placed-layout check holds every
+# register to SPARE_REACH um, along x and y, from the nearest spare flop.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS            = 4
+export SPARE_REACH            = 250
 
 # ------------------------------------------------------------------------------
 # Clock tree

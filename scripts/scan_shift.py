@@ -138,7 +138,9 @@ def prepare(arguments):
     os.makedirs(arguments.directory, exist_ok=True)
 
     cells, drivers, aliases = read_netlist(netlist)
-    scan_flops = {instance for instance, (master, pins) in cells.items() if "SCD" in pins}
+    # Spare flops stay off the chains.
+    scan_flops = {instance for instance, (master, pins) in cells.items()
+                  if "SCD" in pins and not instance.lstrip("\\").startswith("spare_")}
     if not scan_flops:
         fail(f"{netlist} has no scan flops")
 
