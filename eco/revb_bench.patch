@@ -40,7 +40,7 @@
    localparam int WINDOW_BYTES   = 20;
    localparam int WINDOW_LAST    = 7;
    localparam int NUM_COUNTERS   = 4;
-@@ -34,14 +35,23 @@
+@@ -35,14 +36,23 @@
    localparam bit [15:0] ADDR_RANGE         = 16'h0200;
    localparam bit [15:0] ADDR_MASK_CMP      = 16'h0400;
    localparam bit [15:0] ADDR_RESERVED      = 16'h0800;
@@ -65,7 +65,7 @@
    } reg_kind_e;
  
    // ----------------------------------------------------------------------------
-@@ -103,6 +113,9 @@
+@@ -104,6 +114,9 @@
  
    class trig_config;
  
@@ -75,7 +75,7 @@
      int unsigned num_mask_cmp       = 0;
      bit          num_mask_cmp_known = 0;
      bit [31:0]   value [int];
-@@ -135,6 +148,11 @@
+@@ -136,6 +149,11 @@
          offset = address & 16'h3F;
          return (offset < 32) ? REG_CONFIG : REG_NONE;
        end
@@ -87,7 +87,7 @@
        if (address >= ADDR_SRAM && address < ADDR_SRAM + 6 * 4096) return REG_CONFIG;
        return REG_NONE;
      endfunction
-@@ -146,6 +164,9 @@
+@@ -147,6 +165,9 @@
        if (address >= ADDR_RULE && address < ADDR_RULE + 256) return 32'h9FFF_FFFF;
        if (address >= ADDR_RANGE && address < ADDR_RANGE + 16 * 12 && (address & 16'hF) == 8)
          return 32'h0000_0007;
@@ -97,7 +97,7 @@
        return 32'hFFFF_FFFF;
      endfunction
  
-@@ -269,6 +290,13 @@
+@@ -270,6 +291,13 @@
      bit        running [NUM_TIMERS]   = '{default: 0};
      bit [1:0]  latch                  = 0;
      bit        triggered              = 0;
@@ -111,7 +111,7 @@
  
      bit        write_pending  = 0;
      realtime   performed_at   = 0;
-@@ -291,6 +319,12 @@
+@@ -292,6 +320,12 @@
        xtrig_out      = 0;
        count_action   = 0;
        count_sel      = 0;
@@ -124,7 +124,7 @@
        foreach (counter[k]) counter[k] = 0;
        foreach (timer[j]) begin
          timer[j]   = 0;
-@@ -313,6 +347,11 @@
+@@ -314,6 +348,11 @@
        twin.running        = running;
        twin.latch          = latch;
        twin.triggered      = triggered;
@@ -136,7 +136,7 @@
        twin.write_pending  = write_pending;
        twin.performed_at   = performed_at;
        twin.decision_stage = decision_stage;
-@@ -332,6 +371,7 @@
+@@ -333,6 +372,7 @@
        if (xtrig_stage != b.xtrig_stage || xtrig_out != b.xtrig_out) return 0;
        if (counter != b.counter || timer != b.timer || running != b.running) return 0;
        if (count_action != b.count_action || count_sel != b.count_sel) return 0;
@@ -144,7 +144,7 @@
        if (history != b.history) return 0;
        return 1;
      endfunction
-@@ -341,6 +381,7 @@
+@@ -342,6 +382,7 @@
          REG_CTRL:    return {30'b0, default_keep, armed};
          REG_STATUS:  return {24'b0, latch, triggered, armed, state};
          REG_COUNTER: return counter[(address - ADDR_COUNTER) >> 2];
@@ -152,7 +152,7 @@
          REG_TIMER: begin
            longint value;
            value = timer[(address - ADDR_TIMER) >> 2];
-@@ -378,6 +419,9 @@
+@@ -379,6 +420,9 @@
      bit [1:0]     xtrig_prev   = 0;
      stream_word_t out_word     = '0;
  
@@ -162,7 +162,7 @@
      // Transfer in flight
      bit        transfer_open    = 0;
      bit        transfer_write   = 0;
-@@ -569,24 +613,87 @@
+@@ -590,24 +634,87 @@
        return result;
      endfunction
  
@@ -252,7 +252,7 @@
        if (code < 52) return b.counter[code - 48] >= config_words.get(ADDR_COUNTER_LIMIT + 4 * (code - 48));
        // The count before edge e is e - t - 1, so e - t >= TIMER_LIMIT + 2 becomes the test below
        if (code < 54) begin
-@@ -683,6 +790,7 @@
+@@ -704,6 +811,7 @@
        end
        b.decision_stage = decision;
        b.xtrig_stage    = pulse;
@@ -260,7 +260,7 @@
  
        // timers
        for (int j = 0; j < NUM_TIMERS; j++) begin
-@@ -707,6 +815,11 @@
+@@ -728,6 +836,11 @@
          b.latch     = 0;
          b.triggered = 0;
          foreach (b.counter[k]) b.counter[k] = 0;
@@ -272,7 +272,7 @@
          foreach (b.timer[j]) begin
            b.timer[j]   = 0;
            b.running[j] = 0;
-@@ -759,6 +872,9 @@
+@@ -781,6 +894,9 @@
          decided = pipe.pop_front();
          line.push_back(word);
          out_word = line.pop_front();
@@ -282,7 +282,7 @@
  
          foreach (branches[i]) begin
            trig_branch b;
-@@ -775,6 +891,7 @@
+@@ -797,6 +913,7 @@
            next.push_back(b);
          end
          branches = next;
@@ -290,17 +290,17 @@
          xtrig_prev = xtrig_in;
        end
  
-@@ -951,7 +1068,8 @@
-         REG_ID:
-           if (rdata != ID_VALUE) return $sformatf("ID reads 0x%08h", rdata);
-         REG_REVISION: begin
--          if (rdata[7:0] != REVISION_CODE || rdata[23:16] != 8'd12 || rdata[31:24] != 0)
-+          if (rdata[7:0] != (trig_config::counted_present ? REVISION_B : REVISION_CODE)
-+              || rdata[23:16] != 8'd12 || rdata[31:24] != 0)
-             return $sformatf("REVISION reads 0x%08h", rdata);
-           if (!config_words.num_mask_cmp_known) begin
-             if (rdata[15:8] < 12 || rdata[15:8] > 16)
-@@ -963,7 +1081,7 @@
+@@ -999,7 +1116,8 @@
+     endfunction
+ 
+     function bit [31:0] revision_word(int unsigned masked);
+-      return {8'(metal_revision), 8'd12, 8'(masked), REVISION_CODE};
++      return {8'(metal_revision), 8'd12, 8'(masked),
++              trig_config::counted_present ? REVISION_B : REVISION_CODE};
+     endfunction
+ 
+     function string check_read(reg_kind_e kind, bit [15:0] address, bit [31:0] rdata);
+@@ -1022,7 +1140,7 @@
                               config_words.num_mask_cmp);
            end
          end
@@ -311,7 +311,7 @@
            int         most;
 --- a/tb/trig_tb.sv
 +++ b/tb/trig_tb.sv
-@@ -710,6 +710,7 @@
+@@ -714,6 +714,7 @@
    `include "trig_tb_stream.svh"
    `include "trig_tb_programs.svh"
    `include "trig_tb_tests.svh"
@@ -319,7 +319,7 @@
  
    // ============================================================================
    // Run
-@@ -745,9 +746,10 @@
+@@ -750,9 +751,10 @@
      hresetn = 1'b1;
      read_reg(ADDR_ID, value);
      read_reg(ADDR_REVISION, value);

@@ -15,6 +15,7 @@ package trig_model_pkg;
   localparam int NUM_COUNTERS   = 4;
   localparam int NUM_TIMERS     = 2;
   localparam int MAX_BRANCHES   = 512;
+  localparam int NUM_MASK_CMP   = 16;
 
   // ----------------------------------------------------------------------------
   // Register map
@@ -388,12 +389,16 @@ package trig_model_pkg;
     realtime   transfer_start   = 0;
 
     // Core edges that can perform the transfer in flight. The hclk side raises
-    // the request at the earliest one hclk edge after acceptance, and the
-    // request passes two synchronizer flops, so the core acts at the third core
-    // edge from there or later. The acknowledge passes two hclk flops before
-    // the slave drives its response, so the performing edge lies at least one
-    // hclk period before the edge that drives it.
+    // the request at the earliest one hclk edge after acceptance, and not before
+    // the handshake of the previous transfer has closed. The request passes two
+    // synchronizer flops, so the core acts at the third core edge from there or
+    // later. The acknowledge passes two hclk flops before the slave drives its
+    // response, so the performing edge lies at least one hclk period before the
+    // edge that drives it.
     realtime   hclk_period      = 20.0;
+    realtime   core_period      = 13.333;
+    realtime   last_edge        = 0;
+    realtime   request_after    = 0;
     realtime   request_from     = 0;
     int        request_edges    = 0;
     realtime   history_time [$];
@@ -402,8 +407,24 @@ package trig_model_pkg;
     int        reads_free       = 0;
     int        reads_most       = 0;
 
+    // REVISION [31:24], set by the metal layers
+    int        metal_revision   = 0;
+    string     plusarg_problem  = "";
+
     function new();
+      string text;
       config_words = new();
+      if ($value$plusargs("metal_revision=%s", text)) begin
+        metal_revision = 0;
+        foreach (text[i]) begin
+          if (text[i] < "0" || text[i] > "9" || metal_revision > 255) metal_revision = 256;
+          else metal_revision = 10 * metal_revision + (text[i] - "0");
+        end
+        if (text.len() == 0 || metal_revision > 255) begin
+          plusarg_problem = {"+metal_revision=", text, " is not a decimal number from 0 to 255"};
+          metal_revision  = 0;
+        end
+      end
       for (int variant = 0; variant < 2; variant++) begin
         trig_branch b;
         b = new();
@@ -729,6 +750,7 @@ package trig_model_pkg;
       bit         candidate;
 
       edge_index++;
+      last_edge = now;
       candidate = 0;
       if (transfer_open && now >= request_from - 0.001) begin
         request_edges++;
@@ -848,6 +870,7 @@ package trig_model_pkg;
       transfer_start   = now;
       transfer_ctrl    = write && size == 3'b010 && address == ADDR_CTRL;
       request_from     = now + hclk_period;
+      if (request_after > request_from) request_from = request_after;
       request_edges    = 0;
       history_time.delete();
       foreach (branches[i]) begin
@@ -892,6 +915,13 @@ package trig_model_pkg;
       address = transfer_address;
       word_ok = (transfer_size == 3'b010) && (address[1:0] == 2'b00);
       kind    = trig_config::kind(address, config_words.num_mask_cmp);
+
+      // An ERROR response starts one cycle before the edge that drives its second cycle.
+      // Transfers that the AHB front end answers alone leave the bridge as it was.
+      if (word_ok && !in_reset && !uncertain)
+        request_after = next_request(error ? response - hclk_period : response, response);
+      else if (word_ok)
+        request_after = 0;
 
       if (!word_ok) begin
         if (!error) problem = $sformatf("%s of size %0d at 0x%04h answered OKAY",
@@ -946,12 +976,41 @@ package trig_model_pkg;
       return problem;
     endfunction
 
+    // Earliest hclk edge for the next request after a handshake whose response started at
+    // start. The hclk side drops the request no earlier than that edge, because it drops it
+    // as it completes the transfer. The core drops the acknowledge once its two flops show
+    // the request low, and a new request waits until the two hclk flops read it 0.
+    function realtime next_request(realtime start, realtime hclk_edge);
+      realtime core_seen;
+      realtime hclk_seen;
+      core_seen = next_edge(start, last_edge, core_period) + core_period;
+      hclk_seen = next_edge(core_seen, hclk_edge, hclk_period) + hclk_period;
+      return hclk_seen + hclk_period;
+    endfunction
+
+    // First edge at or after moment on a clock grid through reference. A coincident edge
+    // counts, since a synchronizer may catch a change at its own edge.
+    static function realtime next_edge(realtime moment, realtime reference, realtime period);
+      return reference + $ceil((moment - reference - 0.0005) / period) * period;
+    endfunction
+
+    function void bridge_reset();
+      request_after = 0;
+    endfunction
+
+    function bit [31:0] revision_word(int unsigned masked);
+      return {8'(metal_revision), 8'd12, 8'(masked), REVISION_CODE};
+    endfunction
+
     function string check_read(reg_kind_e kind, bit [15:0] address, bit [31:0] rdata);
       case (kind)
         REG_ID:
           if (rdata != ID_VALUE) return $sformatf("ID reads 0x%08h", rdata);
         REG_REVISION: begin
-          if (rdata[7:0] != REVISION_CODE || rdata[23:16] != 8'd12 || rdata[31:24] != 0)
+          if (rdata[31:24] != 8'(metal_revision))
+            return $sformatf("REVISION reads 0x%08h, expected metal revision %0d in bits 31:24", rdata,
+                             metal_revision);
+          if (rdata != revision_word(rdata[15:8]))
             return $sformatf("REVISION reads 0x%08h", rdata);
           if (!config_words.num_mask_cmp_known) begin
             if (rdata[15:8] < 12 || rdata[15:8] > 16)
