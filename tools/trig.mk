@@ -49,6 +49,10 @@ export CTS_ARGS = -max_skew 0.15
 export ECO_SETUP_ARGS = -skip_cell_moves
 export ECO_HOLD_ARGS  = -hold_missed_only -skip_cell_moves
 
+# The metal ECO's route cures antennas with metal only, since a diode or a
+# repeater would be a new cell. It reads no Liberty, so it routes untimed.
+export METAL_ROUTE_ARGS = -bridge_antennas -no_timing
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
