@@ -8,6 +8,9 @@
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
 set removed 0
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   $inst setDoNotTouch 0
