@@ -221,6 +221,14 @@ $(BUILD_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/gds_pins.py
 	$(PYTHON_EXE) flow/gds_pins.py $(ECO_DIR)/6_final.gds $@
 
 # ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# Spare and tie cells rewired on a routed layout, with every other wire kept
+include eco/metal.mk
+include eco/metal_trial.mk
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
@@ -342,9 +350,10 @@ $(BUILD_DIR)/trig_placed.v: $(RESULTS_DIR)/3_place.odb
 
 # Scan outputs exist only in the netlist, so they leave its copy and the
 # reference, and scan_en is held at 0 by the job.
-EQ_DIR := $(abspath $(shell realpath -m $(BUILD_DIR)))/eq
+EQ_DIR     := $(abspath $(shell realpath -m $(BUILD_DIR)))/eq
+EQ_NETLIST ?= $(BUILD_DIR)/trig_placed.v
 
-equiv: $(BUILD_DIR)/trig_placed.v $(VIEWS)
+equiv: $(EQ_NETLIST) $(VIEWS)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	sed -e '/^    scan_out,$$/d' -e '/^ output \[3:0\] scan_out;$$/d' -e '/^ assign scan_out\[/d' $< > $(EQ_DIR)/in/net.v
