@@ -380,7 +380,7 @@ if {[llength $lengths]} {
 # to its cluster's LO, except the flop's clock, and every output is open.
 set cluster_kinds {inv_2 2 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_1 1 mux2_1 1 buf_4 1 sdfrtp_1 1 conb_1 1}
 set named_clusters {decision output registers}
-set cluster_target 34
+set cluster_target 33
 set clusters [dict create]
 set spare_flops {}
 set loose {}

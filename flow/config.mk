@@ -72,8 +72,17 @@ export CHANNEL_DENSITY     = 20
 # bins and packs the rest of a band around them. The target is the bands'
 # limit of 60%. At 0.50, below the comparator band's own 52 to 55%, global
 # placement pushed the band's cells into the column channels and their mouths,
-# and rev B's global route overflowed (run r19).
+# and rev B's global route overflowed (run r19). With the spares, rev B's
+# comparator band came to 60.4% of its rows at 0.60, global placement again
+# spilled cells towards the SRAM edges, 13.1% of the die was over the global
+# route's capacity and the routed ECO did not close. Rev B takes 0.62, where
+# the band came to 59.6%, 7.7% of the die was over and both routes closed
+# (run r25).
+ifeq ($(REVISION),b)
+export PLACE_DENSITY          = 0.62
+else
 export PLACE_DENSITY          = 0.60
+endif
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 

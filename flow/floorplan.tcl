@@ -68,9 +68,10 @@ foreach inst $south_srams {
 
 # Inside the channel the placer put register file and rule table logic from
 # the bands on both sides, and their wires overflowed the mouths of column B
-# in global routing. The channel is meant for the event registers at the read
-# pins and the lookup select, so its whole length is held to a low density
-# during global placement, after which channel_release.tcl lifts the limit.
+# in global routing. The channel is meant for the SRAM port clock cells and
+# read buffers beside the pins, the lookup select and the middle stages of the
+# stream delay, so its whole length is held to a low density during global
+# placement, after which channel_release.tcl lifts the limit.
 foreach inst $south_srams {
   set box      [$inst getBBox]
   set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $north_y]

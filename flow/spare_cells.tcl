@@ -42,7 +42,7 @@ foreach {band x_fractions y_fractions} {
   west       {0.5}               {0.1667 0.5 0.8333}
   comparator {0.1667 0.5 0.8333} {0.125 0.375 0.625 0.875}
   sequencer  {0.5}               {0.125 0.375 0.625 0.875}
-  east       {0.5}               {0.1667 0.5 0.8333}
+  east       {0.5}               {0.1667 0.8333}
 } {
   set left  [lindex $band_edges 0]
   set right [lindex $band_edges 1]
@@ -67,11 +67,24 @@ foreach left $column_left name {a b c} {
   lappend points north_$name  $middle [expr {($north_top + [$core yMax]) / 2}]
 }
 
-# The named clusters stand at the centre of their unit's registers.
+# The decision logic's and the register block's clusters stand at the centre
+# of their registers, moved off the SRAM columns into the nearer band, clear of
+# the channel mouths, where global placement has left no room. The output
+# register's stands in the middle of the east band, beside the tx pins.
+set clearance [expr {50 * [$block getDefUnits]}]
+proc into_band {x columns clearance} {
+  dict for {left srams} $columns {
+    set right [lindex $srams 0 0]
+    if {$x > $left - $clearance && $x < $right + $clearance} {
+      return [expr {$x - $left < $right - $x ? $left - $clearance : $right + $clearance}]
+    }
+  }
+  return $x
+}
+
 set named {}
 foreach {name patterns} {
-  decision  {u_sequencer.state* u_sequencer.decision*}
-  output    {u_egress.tx_*}
+  decision  {u_sequencer.state*}
   registers {u_regfile.*}
 } {
   set count 0
@@ -92,9 +105,12 @@ foreach {name patterns} {
   if {!$count} {
     utl::error FLW 982 "no registers of $patterns found for the $name cluster"
   }
-  lappend points $name [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  lappend points $name [into_band [expr {$sum_x / $count}] $columns $clearance] [expr {$sum_y / $count}]
   lappend named $name
 }
+set east_left [lindex [dict get $columns [lindex $column_left end]] 0 0]
+lappend points output [expr {($east_left + [$core xMax]) / 2}] [expr {[$core yMin] + [$core dy] / 2}]
+lappend named output
 
 # ------------------------------------------------------------------------------
 # Insertion
