@@ -65,10 +65,14 @@ extract_corners routed
 report_slack routed
 report_clock_slew routed
 
-foreach inst [$block getInsts] {
-  set master([$inst getName])   [$inst getMaster]
-  set location([$inst getName]) [$inst getLocation]
+# Cells as they stand before a round of repair, to tell the changed ones
+proc snapshot_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::master([$inst getName])   [$inst getMaster]
+    set ::location([$inst getName]) [$inst getLocation]
+  }
 }
+snapshot_cells
 
 set fillers {}
 foreach inst [$block getInsts] {
@@ -135,71 +139,98 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 foreach object $held { $object setDoNotTouch 0 }
 
 # ------------------------------------------------------------------------------
-# Changed cells
+# Changed cells and their route
 # ------------------------------------------------------------------------------
 
-set changed {}
-set locked  {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists master($name)] || $master($name) ne [$inst getMaster]
-      || $location($name) ne [$inst getLocation]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-set nets $split_nets
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    # The repair may resize a register, whose clock net is then routed again,
-    # but only the clock slew step may drive a clock net with a changed cell.
-    if {[$net getSigType] eq "CLOCK" && [$iterm isOutputSignal] && $inst ni $split_cells} {
-      error "the repair changed [$inst getName], which drives clock net [$net getName]"
+# Only new and resized cells may move, and only their nets and the split clock
+# nets are routed again.
+proc route_changes {round split_cells split_nets} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::master($name)] || $::master($name) ne [$inst getMaster]
+        || $::location($name) ne [$inst getLocation]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    lappend nets $net
+  }
+
+  set nets $split_nets
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      # The repair may resize a register, whose clock net is then routed
+      # again, but only the clock slew step may drive a clock net with a
+      # changed cell.
+      if {[$net getSigType] eq "CLOCK" && [$iterm isOutputSignal] && $inst ni $split_cells} {
+        error "the repair changed [$inst getName], which drives clock net [$net getName]"
+      }
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  utl::info FLW 961 "$round round: [llength $changed] cells changed, [llength $nets] nets routed again"
+
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set drc_report $::env(ECO_WORK)/route_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  if {[file size $drc_report] > 0} {
+    error "the ECO route ends with violations, listed in $drc_report"
+  }
+
+  filler_placement $::fillers
+  global_connect
+  check_placement
+
+  set antennas [check_antennas -report_file $::env(ECO_WORK)/antennas.log]
+  if {$antennas > 0} {
+    error "$antennas antenna violations after the ECO route"
   }
 }
-set nets [lsort -unique $nets]
-utl::info FLW 961 "[llength $changed] cells changed, [llength $nets] nets routed again"
 
-# Only new and resized cells may move.
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+route_changes first $split_cells $split_nets
 
 # ------------------------------------------------------------------------------
-# Routing
+# Slew and load after the route
 # ------------------------------------------------------------------------------
 
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# The route may move unchanged nets to make way for the changed ones. On rev B
+# of run r25 it left one net's eight loads at 2.37 ns of slew, so misses of
+# slew or load on the new wires get a second round of repair and route.
+proc design_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
-global_route -end_incremental
-set drc_report $::env(ECO_WORK)/route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-if {[file size $drc_report] > 0} {
-  error "the ECO route ends with violations, listed in $drc_report"
-}
-
-filler_placement $fillers
-global_connect
-check_placement
-
-set antennas [check_antennas -report_file $::env(ECO_WORK)/antennas.log]
-if {$antennas > 0} {
-  error "$antennas antenna violations after the ECO route"
+extract_corners eco
+set misses [design_misses]
+if {$misses} {
+  utl::info FLW 963 "$misses slew and load misses after the route"
+  snapshot_cells
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+  route_changes second {} {}
+  extract_corners eco
+  if {[design_misses]} {
+    error "[design_misses] slew and load misses after the second round"
+  }
 }
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
-extract_corners eco
 report_slack eco
 report_clock_slew eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
