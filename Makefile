@@ -408,7 +408,8 @@ ci: function
 # ------------------------------------------------------------------------------
 
 # Every stage to GDS and the hand-off views, the sign-off command on the
-# result, then the project's own checks on the same layout. The feed points of
+# result, then the project's own checks on the same layout, for rev A, rev B
+# and the trial metal-only change of rev A. The feed points of
 # the drop analysis are written again from the routed DEF, and a change of
 # them shows as a change of signoff/trig_power.toml. Each step runs even when
 # an earlier one fails, and the target fails if any did.
@@ -421,6 +422,7 @@ signoff: route gds views image
 	$(MAKE) scan-check NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) -o $(BUILD_DIR)/final.def utilization || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
+	$(MAKE) --no-print-directory trial-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -192,3 +192,20 @@ its last decision when it is enabled (specification, section 4.2, run
 sram_whole_period). With two periods high every read was right, which the
 loop cannot give. No derate covers a wrong bit, so the slow-corner lookup
 read is not signed off. At tt and ff every read of that estimate is right.
+
+10. Spare cells and metal revision
+==================================
+
+Each revision's base layers hold 33 clusters of spare cells spread over every
+band and channel, with no register more than 250 um from a spare flop
+(Sabang-TRIG specification, section 12). REVISION [31:24] gives the metal
+revision, which is 0 in the base layers and is raised by one with each
+metal-only change.
+
+A metal-only change keeps the cells and their places, fill, pins, outline,
+power grid, and the shapes on met4, met5, via3 and via4, so the chip's base
+masks and the block's LEF stay as they are. It changes the netlist, the GDS
+and the wiring of the changed nets, so the chip must take the block's new
+GDS, netlist, SPEF and timing views with each metal revision. The spare
+flops are on no scan chain, and a change that uses one leaves it untested by
+scan.

@@ -2,7 +2,7 @@
 # metal_trial.mk    Trial metal-only change on rev A
 # ==============================================================================
 
-.PHONY: trial-src trial-synth metal-trial trial-equiv
+.PHONY: trial-src trial-synth metal-trial trial-equiv trial-signoff
 
 # ------------------------------------------------------------------------------
 # Trial sources
@@ -67,3 +67,7 @@ metal-trial: $(ECO_DIR)/6_final.odb trial-synth
 trial-equiv: metal-trial
 	$(MAKE) --no-print-directory BUILD_DIR=$(PROJECT_DIR)/$(TRIAL_DIR) RTL_FILES="$(trial_rtl)" \
 	  EQ_NETLIST=$(PROJECT_DIR)/$(TRIAL_DIR)/final.v equiv
+
+# Sign-off of the trial, with its frozen table against rev A's final DEF
+trial-signoff: trial-equiv
+	signoff run signoff/trig_metal_trial.toml --out build/signoff/trig_metal_trial -j $(NUM_CORES)

@@ -42,3 +42,7 @@ r23_read_derate_closed,4ec2917 rev A,sign-off (whole),1.094,0.000,0.131,0,0,4369
 r23_read_derate_closed,4ec2917 rev B,sign-off (whole),1.265,0.000,0.124,0,0,468050
 r24_whole_period_port_clocks,8064abf rev A,sign-off (whole),0.833,0.000,0.109,0,0,438662
 r24_whole_period_port_clocks,8064abf rev B,sign-off (whole),0.899,0.000,0.134,0,0,470367
+r25_spare_cells,f3f814b + work tree rev B at density 0.60,routed ECO (failed),0.198,,0.117,17484,251,
+r25_spare_cells,4fbdfdb rev A,sign-off (whole),1.108,0.000,0.115,0,0,438479
+r25_spare_cells,4fbdfdb rev B,sign-off (whole),0.977,0.000,0.079,0,0,471072
+r26_metal_trial,4fbdfdb rev A trial,sign-off (whole),1.108,0.000,0.115,0,0,438479

@@ -5,37 +5,57 @@ trig,bench_cycles,31433
 trig,bench_cycles_per_decision,3
 trig,bench_latency_cycles,14
 trig,bench_words_per_cycle,1
-trig,cell_area_um2,438662
+trig,cell_area_um2,438479
 trig,core_area_um2,2.31321e+06
 trig,die_area_um2,2.38357e+06
-trig,excepted_endpoints,2780
+trig,excepted_endpoints,2790
 trig,exceptions,13
-trig,hold_slack_ns,0.108959
+trig,hold_slack_ns,0.114894
 trig,max_delays_ns,13.333
 trig,multicycles,3
 trig,period_ns,13.333
-trig,power_mw,48.6678
-trig,setup_slack_ns,0.832638
-trig,synth_cells,27528
-trig,timed_endpoints,40511
-trig,wire_length_um,2.71103e+06
+trig,power_mw,49.9097
+trig,setup_slack_ns,1.10798
+trig,synth_cells,27790
+trig,timed_endpoints,40516
+trig,wire_length_um,2.63131e+06
+trig_metal_trial,bench_busy_end_ns,395830
+trig_metal_trial,bench_busy_start_ns,346765
+trig_metal_trial,bench_cycles,31433
+trig_metal_trial,bench_cycles_per_decision,3
+trig_metal_trial,bench_latency_cycles,14
+trig_metal_trial,bench_words_per_cycle,1
+trig_metal_trial,cell_area_um2,438479
+trig_metal_trial,core_area_um2,2.31321e+06
+trig_metal_trial,die_area_um2,2.38357e+06
+trig_metal_trial,excepted_endpoints,2790
+trig_metal_trial,exceptions,13
+trig_metal_trial,hold_slack_ns,0.114965
+trig_metal_trial,max_delays_ns,13.333
+trig_metal_trial,multicycles,3
+trig_metal_trial,period_ns,13.333
+trig_metal_trial,power_mw,49.9097
+trig_metal_trial,setup_slack_ns,1.10798
+trig_metal_trial,synth_cells,27682
+trig_metal_trial,timed_endpoints,40516
+trig_metal_trial,wire_length_um,2.63132e+06
 trig_revb,bench_busy_end_ns,399750
 trig_revb,bench_busy_start_ns,350365
 trig_revb,bench_cycles,31769
 trig_revb,bench_cycles_per_decision,3
 trig_revb,bench_latency_cycles,14
 trig_revb,bench_words_per_cycle,1
-trig_revb,cell_area_um2,470367
+trig_revb,cell_area_um2,471072
 trig_revb,core_area_um2,2.31321e+06
 trig_revb,die_area_um2,2.38357e+06
-trig_revb,excepted_endpoints,2856
+trig_revb,excepted_endpoints,2872
 trig_revb,exceptions,13
-trig_revb,hold_slack_ns,0.133791
+trig_revb,hold_slack_ns,0.078778
 trig_revb,max_delays_ns,13.333
 trig_revb,multicycles,3
 trig_revb,period_ns,13.333
-trig_revb,power_mw,49.7968
-trig_revb,setup_slack_ns,0.898995
-trig_revb,synth_cells,30739
-trig_revb,timed_endpoints,42873
-trig_revb,wire_length_um,2.91787e+06
+trig_revb,power_mw,49.6848
+trig_revb,setup_slack_ns,0.976676
+trig_revb,synth_cells,29889
+trig_revb,timed_endpoints,42881
+trig_revb,wire_length_um,3.01279e+06
