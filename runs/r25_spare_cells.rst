@@ -122,6 +122,17 @@ quoted from the two runs.
   pass spare_reach              farthest register 230.3 um from a spare flop (u_ahb_slave.host_addr\[13\]$_DFFE_PP_), bound 250 um
   pass spare_reach              farthest register 228.8 um from a spare flop (u_ahb_slave.host_addr\[9\]$_DFFE_PP_), bound 250 um
 
+``make signoff NUM_CORES=8`` on a clean clone of commit ``7333513``, with an
+empty HOME, rebuilt both revisions and the trial in 54 minutes. Its final
+DEFs equal those above byte for byte (SHA-256 ``fe7cc3a7...`` for rev A and
+``19e72f54...`` for rev B), all three sign-off runs passed with the record
+check, and the own checks gave the results of section 4.
+
+``signoff run --release`` on both revisions in that clone gave SIGNOFF PASS
+with ``release: true`` and nothing left not run, and CI (``.ci/run``) passed
+on a clean clone of ``7333513`` with an empty HOME in about 6 minutes.
+Release 1.3 is commit ``7333513``.
+
 4. Own checks
 =============
 
