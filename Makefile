@@ -63,7 +63,7 @@ include eco/revb.mk
 all: route gds views image
 	$(MAKE) --no-print-directory revb-route
 
-.PHONY: all synth floorplan place cts grt route eco eco-margin gds views image check-floorplan utilization clock-report clock-check equiv early ci signoff clean
+.PHONY: all synth floorplan place cts grt route eco eco-margin gds views image check-floorplan utilization clock-report tree-cells clock-check equiv early ci signoff clean
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -316,6 +316,13 @@ clock-report: $(if $(filter $(BUILD_DIR)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
 	    >> $(LOG_DIR)/clock_report.log 2>&1 || status=1; \
 	done; \
 	grep -E '^(pass|FAIL|CLOCK|clock|core_clk|hclk|u_combiner|Error)' $(LOG_DIR)/clock_report.log; exit $$status
+
+# The tree's cells, leaf cells and port clock taps on the tree's database
+tree-cells: $(if $(filter $(BUILD_DIR)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
+	mkdir -p $(LOG_DIR)
+	LAYOUT=$(CLOCK_LAYOUT) $(call run_layout_script,flow/tree_cells.tcl) > $(LOG_DIR)/tree_cells.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/tree_cells.log; exit 1; }
+	grep -E '^(tree|  cell|  leaf|  port)' $(LOG_DIR)/tree_cells.log
 
 # The same on the final layout, timed in OpenROAD on the parasitics of the last
 # sign-off timing run. The router's own extraction differed from those by more

@@ -111,6 +111,22 @@ export SPARE_REACH            = 250
 # again against the built tree. The flow unsets SDC_FILE before this step, so
 # the path is passed as FUNC_SDC.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Each SRAM port clock inverter hangs one level above its leaf buffer (plan,
+# section 9), which a leaf inverter does not allow, since its input carries
+# the other polarity. Left free, the tree builder took inverters for all twelve
+# port leaves of rev B in run r25, and two port clocks missed their windows.
+# Rev B's tree is therefore built from the cells that rev A's tree builder
+# chose by itself in that run, the buffers of the buf_1 family. Rev A keeps its
+# tree of release 1.3, whose port leaves are all buffers: naming the cells
+# there too gives another tree, and rev A's base is to stay as released
+# (run r27). cts_repair.tcl stops the flow on any port leaf but a buffer.
+ifeq ($(REVISION),b)
+export CTS_BUFFER_CELLS = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 \
+                          sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+else
+export CTS_BUFFER_CELLS =
+endif
 export FUNC_SDC               = $(SDC_FILE)
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl

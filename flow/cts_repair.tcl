@@ -63,7 +63,13 @@ foreach inst [$block getInsts] {
 # the inverter, flop and clock buffer behind it add a leaf buffer's delay and
 # more at the slow corner, which comes off the read's share of the two cycles
 # to the decision edge. Each inverter therefore takes its clock from the net
-# that feeds its leaf buffer, one level up the tree.
+# that feeds its leaf buffer, one level up the tree (plan, sections 4.2 and 9).
+#
+# Above a leaf inverter the clock has the other polarity, so the inverter
+# cannot climb it; the tree is built of buffers for that reason (CTS_ARGS).
+# Rev B's tree of run r25 had inverters at all twelve port leaves, its port
+# clocks stayed at leaf level, and two of them missed their windows. The flow
+# now stops on any leaf but a buffer.
 set moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -73,9 +79,9 @@ foreach inst [$block getInsts] {
     set inverter [driver_of [[$flop findITerm CLK] getNet]]
     set input    [$inverter findITerm A]
     set leaf     [driver_of [$input getNet]]
+    set kind     [expr {$leaf eq "" ? "no cell" : [[$leaf getMaster] getName]}]
     if {$leaf eq "" || [$leaf findITerm A] eq "NULL" || [$leaf findITerm X] eq "NULL"} {
-      utl::warn FLW 944 "the port clock inverter of [$inst getName]/clk$port has no leaf buffer above it"
-      continue
+      utl::error FLW 944 "the port clock inverter of [$inst getName]/clk$port hangs on a leaf driven by $kind, not a buffer"
     }
     set upper [[$leaf findITerm A] getNet]
     # The inverter is held from repair (sram_port_cells.tcl), so it is
@@ -84,6 +90,7 @@ foreach inst [$block getInsts] {
     $input disconnect
     $input connect $upper
     $inverter setDoNotTouch 1
+    utl::info FLW 948 "[$inst getName]/clk$port: leaf $kind [$leaf getName], port clock inverter moved to [$upper getName]"
     incr moved
   }
 }
