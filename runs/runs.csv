@@ -46,3 +46,4 @@ r25_spare_cells,f3f814b + work tree rev B at density 0.60,routed ECO (failed),0.
 r25_spare_cells,4fbdfdb rev A,sign-off (whole),1.108,0.000,0.115,0,0,438479
 r25_spare_cells,4fbdfdb rev B,sign-off (whole),0.977,0.000,0.079,0,0,471072
 r26_metal_trial,4fbdfdb rev A trial,sign-off (whole),1.108,0.000,0.115,0,0,438479
+r27_revb_buffer_tree,a546a9d rev B,sign-off (whole),0.625,0.000,0.085,0,0,473194

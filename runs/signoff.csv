@@ -45,17 +45,17 @@ trig_revb,bench_cycles,31769
 trig_revb,bench_cycles_per_decision,3
 trig_revb,bench_latency_cycles,14
 trig_revb,bench_words_per_cycle,1
-trig_revb,cell_area_um2,471072
+trig_revb,cell_area_um2,473194
 trig_revb,core_area_um2,2.31321e+06
 trig_revb,die_area_um2,2.38357e+06
-trig_revb,excepted_endpoints,2872
+trig_revb,excepted_endpoints,2858
 trig_revb,exceptions,13
-trig_revb,hold_slack_ns,0.078778
+trig_revb,hold_slack_ns,0.085381
 trig_revb,max_delays_ns,13.333
 trig_revb,multicycles,3
 trig_revb,period_ns,13.333
-trig_revb,power_mw,49.6848
-trig_revb,setup_slack_ns,0.976676
+trig_revb,power_mw,50.0836
+trig_revb,setup_slack_ns,0.624725
 trig_revb,synth_cells,29889
-trig_revb,timed_endpoints,42881
-trig_revb,wire_length_um,3.01279e+06
+trig_revb,timed_endpoints,42874
+trig_revb,wire_length_um,3.02052e+06
