@@ -101,7 +101,7 @@ The block has two clocks, each from its own port. They are listed below.
 ============ ====================== ================== =====================================================
 Clock        Period                 Source             Notes
 ============ ====================== ================== =====================================================
-``core_clk`` 13.333 ns (75 MHz)     chip clock, shared high phase at least 5.8 ns and low phase at least
+``core_clk`` 13.333 ns (75 MHz)     chip clock, shared high phase at least 5.9 ns and low phase at least
                                     by both instances  4.9 ns at the pin (section 5.1)
 ``hclk``     20 ns (50 MHz)         fabric clock       asynchronous to core_clk
 ============ ====================== ================== =====================================================
@@ -112,20 +112,22 @@ Clock        Period                 Source             Notes
 Each SRAM port clock rises and falls at falling edges of core_clk and stays
 high for one whole period, so the SRAMs' precharge does not rest on
 core_clk's duty cycle. The falling edge still divides two kinds of path,
-and the duty cycle may move it only by their slack at the slow corner (run
-r24, the smaller of the two revisions). The paths from the registers to the
-SRAM inputs and the port clock flops have core_clk's high phase, with
-0.877 ns of slack, so the high phase must be at least 5.8 ns. The SRAM read
-and the rule logic after it have one period plus the low phase, with
-1.765 ns of slack, so the low phase must be at least 4.9 ns.
+and the duty cycle may move it only by their slack at the slow corner (the
+smaller of the two revisions). The paths from the registers to the SRAM
+inputs and the port clock flops have core_clk's high phase, with 0.808 ns of
+slack (rev B, run r27; rev A has 1.108 ns, run r25), so the high phase must
+be at least 5.9 ns. The SRAM read and the rule logic after it have one period
+plus the low phase, with 1.765 ns of slack (run r24; not read again in runs
+r25 and r27), so the low phase must be at least 4.9 ns.
 
 5.2 Distribution
 ----------------
 
 Both instances must take core_clk from one source, because the cross-trigger
 is synchronous to it. The mean insertion delay of core_clk at the
-registers is 3.31 ns (rev A) and 2.95 ns (rev B) at the slow corner (run
-r24), and hclk's tree is balanced to it. The port budgets count from
+registers is 3.08 ns (rev A, run r25) and 4.07 ns (rev B, run r27) at the
+slow corner, and hclk's tree is balanced to it. Rev B's tree is built of
+buffers alone since run r27, which made it about 1 ns deeper than rev A's. The port budgets count from
 the mean clock arrival at the port registers, so the chip's clock tree should
 reach both instances and their neighbours with the same latency. In scan shift
 the tester drives both clock ports at 25 MHz in phase.
