@@ -170,6 +170,18 @@ passes: clock check, placed-design and floorplan check with spares (33
 clusters, farthest register 228.8 um from a spare flop), equivalence of the
 placed netlist, scan shift (2,685 cycles), four-state run.
 
+Excerpts of the sign-off report (``build/signoff/trig_revb``)::
+
+  PASS  frozen       3 of 3 items passed
+  PASS  slack        48 of 48 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  setup/func/ss_100C_1v60 0.62472 ns (at least 0), u_regfile.cfg_addr[4]$_DFFE_PP_/Q to u_regfile.rdata[28]$_DFFE_PP_/D
+  hold/func/ff_n40C_1v95 0.085381 ns (at least 0), u_sequencer.u_rule_table.g_word[11].u_word.q[6]$_DFF_P_/Q to ...g_word[9].u_word.q[7]$_DFF_P_/SCD
+  port_skew/func/ss_100C_1v60/core_clk 0.15238 ns (at most 0.5), u_cmp_bank.hit_token$_DFF_P_/CLK at 4.22, mean 4.068
+  slew/func/tt_025C_1v80 117.76 ps (at most 150), 0 of 9743 pins over
+  SIGNOFF PASS trig_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
 ================================== ================ ================
 Figure                             Rev B, r25       Rev B, r27
 ================================== ================ ================
@@ -201,16 +213,26 @@ them. Four did not, and are listed here as misses:
   and its data path, repaired again after the new tree, is 0.35 ns longer.
   The half-cycle paths into the port clock flops come next (+0.808 ns), now
   that the port clocks sit one level up.
-* Port register skew rose from 115 to 152 ps (limit 500 ps at ss) and clock
-  slew from 117.0 to 117.8 ps (limit 150 ps), both from the deeper tree.
+* Port register skew rose from 115 to 152 ps (specification 300 ps,
+  sign-off's limit 0.5 ns at ss) and clock slew from 117.0 to 117.8 ps
+  (limit 150 ps), both from the deeper tree.
 * Routed utilization rose from 44.6% to 44.8%: the buffer tree has 302 more
   cells than run r25's mixed tree.
 
-One attempt to win setup back was made: the routed ECO with a setup margin
-of 1.0 ns in place of 0.53 reached +1.001 ns on its own extraction, but its
-route then overflowed and it stopped with two slew misses after its second
-round. It was not taken. The duty-cycle bound of the integration notes
-follows the new figure: core_clk's high phase must be at least 5.9 ns (was
+Two attempts to win setup back were made on this tree, and neither was
+taken:
+
+* The routed ECO with a setup margin of 1.0 ns in place of 0.53 reached
+  +1.001 ns on its own extraction, but its route then overflowed and it
+  stopped with two slew misses after its second round.
+* The repair after the tree with a setup margin of 0.9 ns
+  (``SETUP_SLACK_MARGIN``; 0.967 ns on placement wires) gave, routed and
+  timed by sign-off (``--only slack,clocks,electrical,parasitics``), setup
+  +0.867 ns but hold +0.043 ns, port register skew 210 ps, clock slew
+  120.9 ps and routed utilization 45.0%: worse than the layout taken on
+  every margin but setup.
+
+The duty-cycle bound of the integration notes follows the new figure: core_clk's high phase must be at least 5.9 ns (was
 5.8).
 
 6. Not checked

@@ -46,4 +46,6 @@ r25_spare_cells,f3f814b + work tree rev B at density 0.60,routed ECO (failed),0.
 r25_spare_cells,4fbdfdb rev A,sign-off (whole),1.108,0.000,0.115,0,0,438479
 r25_spare_cells,4fbdfdb rev B,sign-off (whole),0.977,0.000,0.079,0,0,471072
 r26_metal_trial,4fbdfdb rev A trial,sign-off (whole),1.108,0.000,0.115,0,0,438479
+r27_revb_buffer_tree,53ad349 + work tree rev B tree without inverters (not taken),partial sign-off,0.464,0.000,0.081,,,
+r27_revb_buffer_tree,a546a9d rev B with SETUP_SLACK_MARGIN 0.9 (not taken),partial sign-off,0.867,0.000,0.043,,,
 r27_revb_buffer_tree,a546a9d rev B,sign-off (whole),0.625,0.000,0.085,0,0,473194
