@@ -290,13 +290,24 @@ Bits   Field        Value
 7      XTRIG        the fired rule had a nonzero XTRIG field
 9:8    RULE         index of the fired rule, else 0
 13:10  STATE        state after the evaluation, else 0
-15:14  reserved     0
+14     FIRST        TRIGGER, where STATUS.TRIGGERED was clear just before the
+                    packet's decision edge (metal revision 1 and later; 0 in
+                    metal revision 0)
+15     reserved     0
 ====== ============ ================================================================
 
 The default decision has KEEP from CTRL.DEFAULT_KEEP as held just before
 the packet's decision edge, SPACING and INCOMPLETE as above, and every other
 bit 0. For an evaluated packet with no rule fired, STATE is the unchanged
 current state.
+
+FIRST marks the packet that sets STATUS.TRIGGERED. It is 1 on the SOP word of
+the first evaluated packet after arming whose fired rule has TRIGGER, and 0 on
+every other word. Arming clears STATUS.TRIGGERED, so the first trigger after
+each arming has FIRST. Disarming keeps STATUS.TRIGGERED, and a packet that is
+not evaluated has TRIGGER 0 and so FIRST 0. FIRST has the latency of the other
+decision bits. Software reads REVISION [31:24] to learn whether bit 14 is FIRST
+(1 or more) or reserved (0).
 
 6. Registers
 ============
@@ -330,7 +341,7 @@ Address             Register        Type Contents
 =================== =============== ==== =====================================================================
 0x0000              ID              RO   0x5452_4947
 0x0004              REVISION        RO   [7:0] 0x0A for rev A, [15:8] number of masked comparators, [23:16] 12,
-                                         [31:24] metal revision, 0 in the base layers
+                                         [31:24] metal revision: 0 in the base layers, 1 with FIRST (5.8)
 0x0008              CTRL            RW   [0] ARM, [1] DEFAULT_KEEP, reset value 0x2
 0x0010              STATUS          RO   [3:0] STATE, [4] ARMED, [5] TRIGGERED, [7:6] cross-trigger latches
 0x0020 + 4k         COUNTER k       RO   counter k, k = 0 to 3
