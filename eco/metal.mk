@@ -25,25 +25,27 @@ metal-eco: $(METAL_DIR)/final.gds $(METAL_DIR)/final.v
 # Edits
 # ------------------------------------------------------------------------------
 
-$(METAL_DIR)/patched.def $(METAL_DIR)/changed_nets.txt &: $(METAL_BASE) $(METAL_CHANGES) flow/metal_eco.tcl
+$(METAL_DIR)/patched.def $(METAL_DIR)/changed_nets.txt $(METAL_DIR)/tapped_nets.txt &: $(METAL_BASE) $(METAL_CHANGES) flow/metal_eco.tcl
 	$(if $(METAL_CHANGES),,$(error METAL_CHANGES names no change list))
 	mkdir -p $(METAL_DIR)
 	METAL_BASE=$(METAL_BASE) METAL_CHANGES=$(METAL_CHANGES) METAL_PATCHED_DEF=$(METAL_DIR)/patched.def \
-	  METAL_NETS_OUT=$(METAL_DIR)/changed_nets.txt \
+	  METAL_NETS_OUT=$(METAL_DIR)/changed_nets.txt METAL_TAPS_OUT=$(METAL_DIR)/tapped_nets.txt \
 	  $(call run_layout_script,flow/metal_eco.tcl) > $(METAL_DIR)/metal_eco.log 2>&1 \
 	  || { tail -20 $(METAL_DIR)/metal_eco.log; exit 1; }
-	grep -E "FLW-098" $(METAL_DIR)/metal_eco.log
+	grep -E "FLW-(098|099)" $(METAL_DIR)/metal_eco.log
 
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
 
-$(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def $(METAL_DIR)/changed_nets.txt $(VIEWS) flow/metal_route.tcl
+$(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def $(METAL_DIR)/changed_nets.txt $(METAL_DIR)/tapped_nets.txt $(VIEWS) \
+    flow/metal_route.tcl
 	METAL_PATCHED_DEF=$(METAL_DIR)/patched.def METAL_NETS=$(METAL_DIR)/changed_nets.txt \
+	  METAL_TAPS=$(METAL_DIR)/tapped_nets.txt \
 	  METAL_WORK=$(METAL_DIR)/route METAL_ROUTED_DEF=$@ \
 	  $(call run_layout_script,flow/metal_route.tcl) > $(METAL_DIR)/metal_route.log 2>&1 \
 	  || { tail -20 $(METAL_DIR)/metal_route.log; exit 1; }
-	grep -E "FLW-0983" $(METAL_DIR)/metal_route.log
+	grep -E "FLW-09(83|92|93)" $(METAL_DIR)/metal_route.log
 	grep -E "DRT-0199" $(METAL_DIR)/metal_route.log | tail -1
 
 $(METAL_DIR)/final.def: $(METAL_DIR)/patched.def $(METAL_DIR)/routed.def scripts/splice_nets.py

@@ -183,9 +183,21 @@ set free_area [expr {[um [$core dx]] * [um [$core dy]] - $sram_area}]
 # tree and repair are in (UTILIZATION_TARGET), so the placed layout may lie a
 # few points below the target, never more than a point above it. At rev A each
 # band is also held to its limit with rev B's 8% more cells.
+# A routed layout given as ROUTED_LAYOUT = 1 (a metal change of a base) has
+# the base's placement, whose targets are judged on the placed layout, so its
+# utilization and band figures are printed without a verdict.
+proc placed_result {ok item text} {
+  upvar misses misses
+  if {[info exists ::env(ROUTED_LAYOUT)] && $::env(ROUTED_LAYOUT)} {
+    puts [format "%-4s %-24s %s (not judged on a routed layout)" note $item $text]
+  } else {
+    result $ok $item $text
+  }
+}
+
 set target      $::env(UTILIZATION_TARGET)
 set utilization [expr {100.0 * $total_cells / $free_area}]
-result [expr {$utilization <= $target + 1.0 && $utilization >= $target - 6.0}] utilization \
+placed_result [expr {$utilization <= $target + 1.0 && $utilization >= $target - 6.0}] utilization \
   [format "%.1f%% of the core less the SRAMs (%.0f of %.0f um2), target %s at the outline" \
     $utilization $total_cells $free_area $target]
 
@@ -193,7 +205,7 @@ set growth [expr {$::env(REVISION) eq "a" ? 1.08 : 1.0}]
 foreach band {west comparator sequencer east} {
   set share [expr {100.0 * [dict get $cell_area $band] / [dict get $row_area $band]}]
   set revb  [expr {$growth * $share}]
-  result [expr {$revb <= 60.0}] "band_$band" \
+  placed_result [expr {$revb <= 60.0}] "band_$band" \
     [format "%.1f%% of its rows, %.1f%% at rev B, limit 60 (%.0f um2 cells)" $share $revb [dict get $cell_area $band]]
 }
 puts [format "     %-24s %.0f um2 of cells in the column channels" channels [dict get $cell_area channel]]
@@ -301,12 +313,12 @@ proc next_stage {net} {
       set cell [[$inst getMaster] getName]
       if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $cell])} {
         lappend found [list inst $inst $inverted]
-      } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $cell]} {
-        set output [$inst findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $inverted] }
-      } elseif {[regexp {__(inv|clkinv)} $cell]} {
+      } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_} $cell]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] [expr {!$inverted}]] }
+      } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_} $cell]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $inverted] }
       }
     }
   }
@@ -378,6 +390,10 @@ if {[llength $lengths]} {
 
 # Clusters and kinds of the specification (section 12). Every input is tied
 # to its cluster's LO, except the flop's clock, and every output is open.
+# Spares that a metal change uses (SPARES_USED) are counted in their clusters
+# and must each be wired otherwise; all others stay tied.
+set used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {}}]
+set used_found {}
 set cluster_kinds {inv_2 2 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_1 1 mux2_1 1 buf_4 1 sdfrtp_1 1 conb_1 1}
 set named_clusters {decision output registers}
 set cluster_target 33
@@ -387,8 +403,10 @@ set loose {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(.+)_([a-z0-9]+_[0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} continue
   dict lappend clusters $cluster $kind
-  if {$kind eq "sdfrtp_1"} { lappend spare_flops $inst }
+  set in_use [expr {[$inst getName] in $used}]
+  if {$kind eq "sdfrtp_1" && !$in_use} { lappend spare_flops $inst }
   set tie [$block findNet spare_${cluster}_tie_lo]
+  set differs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin [[$iterm getMTerm] getName]
@@ -402,7 +420,12 @@ foreach inst [$block getInsts] {
     } else {
       set ok [expr {$net eq "NULL"}]
     }
-    if {!$ok} { lappend loose "[$inst getName]/$pin" }
+    if {!$ok} { lappend differs "[$inst getName]/$pin" }
+  }
+  if {$in_use} {
+    if {[llength $differs]} { lappend used_found [$inst getName] } else { lappend loose "[$inst getName] (listed as used, still tied)" }
+  } else {
+    lappend loose {*}$differs
   }
 }
 set incomplete {}
@@ -420,8 +443,10 @@ set missing_named [lmap name $named_clusters { if {[dict exists $clusters $name]
 result [expr {[dict size $clusters] == $cluster_target && ![llength $incomplete] && ![llength $missing_named]}] \
   spare_clusters "[dict size $clusters] clusters, target $cluster_target with $named_clusters;\
  incomplete: [expr {[llength $incomplete] ? [lsort -unique $incomplete] : "none"}]"
-result [expr {![llength $loose]}] spare_ties \
-  "[llength $loose] spare pins not tied or left as specified[expr {[llength $loose] ? ", [lindex $loose 0] first" : ""}]"
+set unknown [lmap name $used { if {[$block findInst $name] ne "NULL"} continue; set name }]
+result [expr {![llength $loose] && ![llength $unknown]}] spare_ties \
+  "[llength $loose] spare pins not tied or left as specified[expr {[llength $loose] ? ", [lindex $loose 0] first" : ""}],\
+ [llength $used_found] spares used[expr {[llength $used_found] ? " ([join $used_found {, }])" : ""}][expr {[llength $unknown] ? ", unknown: $unknown" : ""}]"
 
 # Distance along x and y from each register to the nearest spare flop
 set reach_limit [expr {$::env(SPARE_REACH) * $dbu}]
@@ -444,15 +469,19 @@ foreach inst [$block getInsts] {
 result [expr {[llength $spare_flops] && $farthest <= $reach_limit}] spare_reach \
   [format "farthest register %.1f um from a spare flop (%s), bound %s um" [um $farthest] $farthest_name $::env(SPARE_REACH)]
 
-# Metal revision ties: LO wired, HI open
+# Metal revision ties: the bits of METAL_REVISION wired to HI, the others to
+# LO, and the other output open
+set revision [expr {[info exists ::env(METAL_REVISION)] ? $::env(METAL_REVISION) : 0}]
 set ties 0
-foreach inst [$block getInsts] {
-  if {![string match "u_regfile.u_metal_revision.g_bit*.u_tie" [$inst getName]]} continue
+for {set bit 0} {$bit < 8} {incr bit} {
+  set inst [$block findInst "u_regfile.u_metal_revision.g_bit\\\[$bit\\\].u_tie"]
+  if {$inst eq "NULL"} continue
   set high [[$inst findITerm HI] getNet]
   set low  [[$inst findITerm LO] getNet]
-  if {$low ne "NULL" && [llength [$low getITerms]] > 1 && ($high eq "NULL" || [llength [$high getITerms]] == 1)} { incr ties }
+  lassign [expr {($revision >> $bit) & 1 ? [list $high $low] : [list $low $high]}] wired open
+  if {$wired ne "NULL" && [llength [$wired getITerms]] > 1 && ($open eq "NULL" || [llength [$open getITerms]] == 1)} { incr ties }
 }
-result [expr {$ties == 8}] metal_revision "$ties of 8 metal revision ties wired to LO with HI open"
+result [expr {$ties == 8}] metal_revision "$ties of 8 metal revision ties wired for metal revision $revision"
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -48,7 +48,7 @@ def entry_text(lines, span):
 
 def connections(text):
     head = text.split("+ ROUTED")[0].rstrip().rstrip(";")
-    return " ".join(head.split())
+    return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)), head.split("+", 1)[-1].split()
 
 
 # ------------------------------------------------------------------------------
@@ -109,7 +109,13 @@ allowed = LAYER_STACK[:LAYER_STACK.index(arguments.top_layer) + 1]
 
 patched = open(arguments.patched).readlines()
 routed = open(arguments.routed).readlines()
-changed = open(arguments.nets).read().split()
+kinds = {}
+for number, line in enumerate(open(arguments.nets), 1):
+    words = line.split()
+    if len(words) != 2 or words[1] not in ("new", "rerouted", "tapped"):
+        fail(f"{arguments.nets} line {number} is not a net and its kind")
+    kinds[words[0]] = words[1]
+changed = list(kinds)
 if not changed:
     fail(f"{arguments.nets} names no net")
 
@@ -149,11 +155,16 @@ for name in changed:
         fail(f"changed net {name} is not in {arguments.patched}")
     old = entry_text(patched, patched_nets[name])
     new = entry_text(routed, routed_nets[name])
-    if "+ ROUTED" in old:
+    tapped = kinds[name] == "tapped"
+    if tapped and "+ ROUTED" not in old:
+        fail(f"tapped net {name} has no wiring in {arguments.patched}")
+    if not tapped and "+ ROUTED" in old:
         fail(f"changed net {name} still has wiring in {arguments.patched}")
     if connections(old) != connections(new):
         fail(f"changed net {name} has other pins in the routed DEF")
     if "+ ROUTED" not in new:
+        if tapped:
+            fail(f"tapped net {name} has no branch in the routed DEF")
         replacements[name] = new
         continue
 
@@ -173,6 +184,16 @@ for name in changed:
     if outside:
         fail(f"{name} is routed on {' '.join(outside)}, above {arguments.top_layer}")
     used_layers |= layers
+    if tapped:
+        # The base wiring stays as it is, and the branch follows it
+        old_body, old_end = old.rstrip().rsplit(";", 1)
+        new_body = new.rstrip().rsplit(";", 1)[0]
+        if old_end.strip() or "+ ROUTED" not in new_body or new_body.count("+ ROUTED") != 1:
+            fail(f"tapped net {name} cannot be joined with its branch")
+        branch = new_body.split("+ ROUTED", 1)[1]
+        if re.search(r"\+ (?!ROUTED)", branch) or re.search(r"\+ (?!ROUTED)", old_body.split("+ ROUTED", 1)[1]):
+            fail(f"tapped net {name} has properties after its wiring")
+        new = old_body.rstrip() + "\n      NEW" + branch.rstrip() + " ;\n"
     replacements[name] = new
 
 # ------------------------------------------------------------------------------
@@ -196,5 +217,7 @@ with open(arguments.output, "w") as handle:
     handle.writelines(output)
 
 layers = " ".join(layer for layer in LAYER_STACK if layer in used_layers)
-print(f"metal ECO: cells {cell_count} (unchanged), nets changed {len(changed)}, "
+counts = ", ".join(f"{kind} {sum(1 for value in kinds.values() if value == kind)}"
+                   for kind in ("new", "rerouted", "tapped"))
+print(f"metal ECO: cells {cell_count} (unchanged), nets changed {len(changed)} ({counts}), "
       f"new wiring on {layers or 'no layer'}")
