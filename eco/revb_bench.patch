@@ -65,7 +65,7 @@
    } reg_kind_e;
  
    // ----------------------------------------------------------------------------
-@@ -104,6 +114,9 @@
+@@ -105,6 +115,9 @@
  
    class trig_config;
  
@@ -75,7 +75,7 @@
      int unsigned num_mask_cmp       = 0;
      bit          num_mask_cmp_known = 0;
      bit [31:0]   value [int];
-@@ -136,6 +149,11 @@
+@@ -137,6 +150,11 @@
          offset = address & 16'h3F;
          return (offset < 32) ? REG_CONFIG : REG_NONE;
        end
@@ -87,7 +87,7 @@
        if (address >= ADDR_SRAM && address < ADDR_SRAM + 6 * 4096) return REG_CONFIG;
        return REG_NONE;
      endfunction
-@@ -147,6 +165,9 @@
+@@ -148,6 +166,9 @@
        if (address >= ADDR_RULE && address < ADDR_RULE + 256) return 32'h9FFF_FFFF;
        if (address >= ADDR_RANGE && address < ADDR_RANGE + 16 * 12 && (address & 16'hF) == 8)
          return 32'h0000_0007;
@@ -97,7 +97,7 @@
        return 32'hFFFF_FFFF;
      endfunction
  
-@@ -270,6 +291,13 @@
+@@ -271,6 +292,13 @@
      bit        running [NUM_TIMERS]   = '{default: 0};
      bit [1:0]  latch                  = 0;
      bit        triggered              = 0;
@@ -111,7 +111,7 @@
  
      bit        write_pending  = 0;
      realtime   performed_at   = 0;
-@@ -292,6 +320,12 @@
+@@ -293,6 +321,12 @@
        xtrig_out      = 0;
        count_action   = 0;
        count_sel      = 0;
@@ -124,7 +124,7 @@
        foreach (counter[k]) counter[k] = 0;
        foreach (timer[j]) begin
          timer[j]   = 0;
-@@ -314,6 +348,11 @@
+@@ -315,6 +349,11 @@
        twin.running        = running;
        twin.latch          = latch;
        twin.triggered      = triggered;
@@ -136,7 +136,7 @@
        twin.write_pending  = write_pending;
        twin.performed_at   = performed_at;
        twin.decision_stage = decision_stage;
-@@ -333,6 +372,7 @@
+@@ -334,6 +373,7 @@
        if (xtrig_stage != b.xtrig_stage || xtrig_out != b.xtrig_out) return 0;
        if (counter != b.counter || timer != b.timer || running != b.running) return 0;
        if (count_action != b.count_action || count_sel != b.count_sel) return 0;
@@ -144,7 +144,7 @@
        if (history != b.history) return 0;
        return 1;
      endfunction
-@@ -342,6 +382,7 @@
+@@ -343,6 +383,7 @@
          REG_CTRL:    return {30'b0, default_keep, armed};
          REG_STATUS:  return {24'b0, latch, triggered, armed, state};
          REG_COUNTER: return counter[(address - ADDR_COUNTER) >> 2];
@@ -152,7 +152,7 @@
          REG_TIMER: begin
            longint value;
            value = timer[(address - ADDR_TIMER) >> 2];
-@@ -379,6 +420,9 @@
+@@ -380,6 +421,9 @@
      bit [1:0]     xtrig_prev   = 0;
      stream_word_t out_word     = '0;
  
@@ -162,7 +162,7 @@
      // Transfer in flight
      bit        transfer_open    = 0;
      bit        transfer_write   = 0;
-@@ -590,24 +634,87 @@
+@@ -591,24 +635,87 @@
        return result;
      endfunction
  
@@ -252,7 +252,7 @@
        if (code < 52) return b.counter[code - 48] >= config_words.get(ADDR_COUNTER_LIMIT + 4 * (code - 48));
        // The count before edge e is e - t - 1, so e - t >= TIMER_LIMIT + 2 becomes the test below
        if (code < 54) begin
-@@ -704,6 +811,7 @@
+@@ -709,6 +816,7 @@
        end
        b.decision_stage = decision;
        b.xtrig_stage    = pulse;
@@ -260,7 +260,7 @@
  
        // timers
        for (int j = 0; j < NUM_TIMERS; j++) begin
-@@ -728,6 +836,11 @@
+@@ -733,6 +841,11 @@
          b.latch     = 0;
          b.triggered = 0;
          foreach (b.counter[k]) b.counter[k] = 0;
@@ -272,7 +272,7 @@
          foreach (b.timer[j]) begin
            b.timer[j]   = 0;
            b.running[j] = 0;
-@@ -781,6 +894,9 @@
+@@ -786,6 +899,9 @@
          decided = pipe.pop_front();
          line.push_back(word);
          out_word = line.pop_front();
@@ -282,7 +282,7 @@
  
          foreach (branches[i]) begin
            trig_branch b;
-@@ -797,6 +913,7 @@
+@@ -802,6 +918,7 @@
            next.push_back(b);
          end
          branches = next;
@@ -290,7 +290,7 @@
          xtrig_prev = xtrig_in;
        end
  
-@@ -999,7 +1116,8 @@
+@@ -1004,7 +1121,8 @@
      endfunction
  
      function bit [31:0] revision_word(int unsigned masked);
@@ -300,7 +300,7 @@
      endfunction
  
      function string check_read(reg_kind_e kind, bit [15:0] address, bit [31:0] rdata);
-@@ -1022,7 +1140,7 @@
+@@ -1027,7 +1145,7 @@
                               config_words.num_mask_cmp);
            end
          end
@@ -326,8 +326,8 @@
 +    if (rev_b) program_counted_start();
  
      if (!(test_name inside {"workload", "registers", "arming", "header", "malformed", "sequencer", "resets",
--                            "limits"}))
-+                            "limits", "counted"}))
+-                            "limits", "first"}))
++                            "limits", "first", "counted"}))
        fail({"unknown test ", test_name});
      else begin
        test_started = 1;

@@ -71,6 +71,7 @@ package trig_model_pkg;
   localparam int DEC_XTRIG      = 7;
   localparam int DEC_RULE       = 8;
   localparam int DEC_STATE      = 10;
+  localparam int DEC_FIRST      = 14;
 
   // Rule word fields
   localparam int RULE_NEXT      = 14;
@@ -694,7 +695,11 @@ package trig_model_pkg;
               b.count_action = {1'b1, rule[RULE_COUNT_CLR], rule[RULE_COUNT_INC]};
               b.count_sel    = rule[RULE_COUNT_SEL +: 2];
               if (rule[RULE_TIMER_GO]) go[rule[RULE_TIMER_SEL]] = 1;
-              if (rule[RULE_TRIGGER]) b.triggered = 1;
+              // FIRST from metal revision 1 on, against TRIGGERED as held before this edge
+              if (rule[RULE_TRIGGER]) begin
+                decision[DEC_FIRST] = (metal_revision >= 1) && !b.triggered;
+                b.triggered = 1;
+              end
               pulse = rule[RULE_XTRIG +: 2];
             end else begin
               decision[DEC_STATE +: 4] = b.state;
