@@ -58,10 +58,11 @@ text_stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
 include tools/trig.mk
 include eco/revb.mk
 
-# The hand-off views of both revisions
+# The hand-off views of both revisions and of their metal revision 1
 .DEFAULT_GOAL := all
 all: route gds views image
 	$(MAKE) --no-print-directory revb-route
+	$(MAKE) --no-print-directory metal1
 
 .PHONY: all synth floorplan place cts grt route eco eco-margin gds views image check-floorplan utilization clock-report tree-cells clock-check equiv early ci signoff clean
 
@@ -226,7 +227,6 @@ $(BUILD_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/gds_pins.py
 
 # Spare and tie cells rewired on a routed layout, with every other wire kept
 include eco/metal.mk
-include eco/metal_trial.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -265,6 +265,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ECO_DIR)/6_final.odb $(SDC_FILES) flow/writ
 
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.v $@
+
+# Metal revision 1 of both revisions, with the views of its layouts
+include eco/metal1.mk
 
 # ------------------------------------------------------------------------------
 # Layout picture
@@ -416,7 +419,7 @@ ci: function
 
 # Every stage to GDS and the hand-off views, the sign-off command on the
 # result, then the project's own checks on the same layout, for rev A, rev B
-# and the trial metal-only change of rev A. The feed points of
+# and metal revision 1 of each. The feed points of
 # the drop analysis are written again from the routed DEF, and a change of
 # them shows as a change of signoff/trig_power.toml. Each step runs even when
 # an earlier one fails, and the target fails if any did.
@@ -429,7 +432,8 @@ signoff: route gds views image
 	$(MAKE) scan-check NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) -o $(BUILD_DIR)/final.def utilization || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
-	$(MAKE) --no-print-directory trial-signoff || status=1; \
+	$(MAKE) --no-print-directory metal1-signoff-a || status=1; \
+	$(MAKE) --no-print-directory metal1-signoff-b || status=1; \
 	exit $$status
 
 clean:

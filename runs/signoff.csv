@@ -19,26 +19,6 @@ trig,setup_slack_ns,1.10798
 trig,synth_cells,27790
 trig,timed_endpoints,40516
 trig,wire_length_um,2.63131e+06
-trig_metal_trial,bench_busy_end_ns,395830
-trig_metal_trial,bench_busy_start_ns,346765
-trig_metal_trial,bench_cycles,31433
-trig_metal_trial,bench_cycles_per_decision,3
-trig_metal_trial,bench_latency_cycles,14
-trig_metal_trial,bench_words_per_cycle,1
-trig_metal_trial,cell_area_um2,438479
-trig_metal_trial,core_area_um2,2.31321e+06
-trig_metal_trial,die_area_um2,2.38357e+06
-trig_metal_trial,excepted_endpoints,2790
-trig_metal_trial,exceptions,13
-trig_metal_trial,hold_slack_ns,0.114965
-trig_metal_trial,max_delays_ns,13.333
-trig_metal_trial,multicycles,3
-trig_metal_trial,period_ns,13.333
-trig_metal_trial,power_mw,49.9097
-trig_metal_trial,setup_slack_ns,1.10798
-trig_metal_trial,synth_cells,27682
-trig_metal_trial,timed_endpoints,40516
-trig_metal_trial,wire_length_um,2.63132e+06
 trig_revb,bench_busy_end_ns,399750
 trig_revb,bench_busy_start_ns,350365
 trig_revb,bench_cycles,31769

@@ -1,29 +1,29 @@
 # ==============================================================================
-# trig_metal_trial.toml    Trial metal-only change of rev A
+# trig_metal1.toml    Metal revision 1 of rev A
 # ==============================================================================
 
 include = ["signoff/trig.limits.toml", "signoff/trig_power.toml", "signoff/trig_common.toml"]
-design  = "build/metal_trial/src/design.json"
+design  = "build/metal1_a/src/design.json"
 
-# The synthesized netlist is that of the changed RTL, in which REVISION [24]
-# is tied high; the layout is rev A's with that one tie re-wired.
+# The synthesized netlist is that of rev A's RTL with the change of metal
+# revision 1. The layout is rev A's base with that change made in metal.
 [files]
-synth = "build/metal_trial/synth.v"
-def   = "build/metal_trial/final.def"
-gds   = "build/metal_trial/final.gds"
+synth = "build/metal1_a/synth.v"
+def   = "build/metal1_a/final.def"
+gds   = "build/metal1_a/final.gds"
 
 # ------------------------------------------------------------------------------
 # Frozen against the base
 # ------------------------------------------------------------------------------
 
-# The change is made with metal and vias alone, routed on met1 to met3, so
-# the cells, their places and fill, the pins and outline, and every shape on
-# met4 and met5 and their vias stay those of rev A's routed layout.
+# Cells, fill, pins and outline stay those of rev A's base. The change routes
+# on met1 to met3, and the nets that it taps keep their wiring, so every shape
+# on met4 and met5 and their vias stays as it is.
 [frozen]
 start  = "build/trig/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-reason = "a metal-only change leaves the base layers of rev A as they are, and its wiring stays below met4"
+reason = "metal revision 1 rewires met1 to met3 and their vias only, since its new wiring stays below met4 and tapped nets keep theirs"
 
 # ------------------------------------------------------------------------------
 # Macros
