@@ -239,8 +239,8 @@ foreach inst [$block getInsts] {
 # Changed nets
 # ------------------------------------------------------------------------------
 
-# A net that only gains pins keeps its wiring, and the new pins are joined to
-# the existing pin nearest to them by a branch. A net that loses a pin is
+# A net that only gains pins keeps its wiring, and the route adds a branch
+# from that wiring to the new pins. A net that loses a pin is
 # routed again, which a net with wiring on the upper layers refuses, since the
 # new route stays on met1 to met3. A created net is routed.
 proc wire_layers {wire} {
@@ -305,7 +305,7 @@ foreach net $changed_nets {
     }
     lappend taps [list $name [[$anchor getInst] getName] [[$anchor getMTerm] getName] \
       [lmap pin $added { split $pin / }]]
-    utl::info FLW 991 "$name keeps its wiring on [join [wire_layers $wire] {, }] and branches from [pin_name $anchor] to [join $added {, }]"
+    utl::info FLW 991 "$name keeps its wiring on [join [wire_layers $wire] {, }] and gains a branch to [join $added {, }], nearest base pin [pin_name $anchor]"
   } elseif {$wire ne "NULL"} {
     set upper {}
     foreach layer [wire_layers $wire] {
