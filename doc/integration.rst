@@ -25,8 +25,9 @@ all four edges, which the chip grid and the abutting blocks continue.
 2. Views
 ========
 
-``make`` builds the views of both revisions. They are listed below, with REV
-standing for ``trig`` (rev A) or ``trig_revb`` (rev B).
+``make`` builds the views of both revisions and of metal revision 1 of each.
+They are listed below, with REV standing for ``trig`` (rev A), ``trig_revb``
+(rev B), ``metal1_a`` or ``metal1_b`` (metal revision 1 of rev A or rev B).
 
 =========================================== =====================================================
 File under ``build/REV/``                   Contents
@@ -209,5 +210,25 @@ power grid, and the shapes on met4, met5, via3 and via4, so the chip's base
 masks and the block's LEF stay as they are. It changes the netlist, the GDS
 and the wiring of the changed nets, so the chip must take the block's new
 GDS, netlist, SPEF and timing views with each metal revision. The spare
-flops are on no scan chain, and a change that uses one leaves it untested by
-scan.
+flops are on no scan chain.
+
+Metal revision 1 is available for both revisions, with the changes listed
+below. Its views are in ``build/metal1_a`` and ``build/metal1_b``.
+
+=================================== ==================================================================
+Item                                Metal revision 1
+=================================== ==================================================================
+``tx_decision[14]``                 FIRST: 1 on the SOP word of the first triggering packet after each
+                                    arming (interface specification, section 5.8), at the latency and
+                                    edge of the other decision bits. 0 in metal revision 0
+REVISION [31:24]                    1
+LEF                                 the base's pins and obstructions (supply pins listed first)
+SDC                                 equal to the base's
+GDS, netlist, SPEF, Liberty         new; the SPEF differs from the base's on the changed nets and
+                                    their neighbours, and the Liberty has the base's pins and arcs
+                                    with figures written from the changed wiring
+scan                                chains and their lengths unchanged
+=================================== ==================================================================
+
+A chip that reads REVISION [31:24] can tell the two apart, and a capture
+writer that ignores bit 14 works with either.

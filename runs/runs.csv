@@ -49,3 +49,5 @@ r26_metal_trial,4fbdfdb rev A trial,sign-off (whole),1.108,0.000,0.115,0,0,43847
 r27_revb_buffer_tree,53ad349 + work tree rev B tree without inverters (not taken),partial sign-off,0.464,0.000,0.081,,,
 r27_revb_buffer_tree,a546a9d rev B with SETUP_SLACK_MARGIN 0.9 (not taken),partial sign-off,0.867,0.000,0.043,,,
 r27_revb_buffer_tree,a546a9d rev B,sign-off (whole),0.625,0.000,0.085,0,0,473194
+r28_metal_revision_1,82efe67 rev A metal revision 1,sign-off (whole),1.110,0.000,0.115,0,0,438479
+r28_metal_revision_1,82efe67 rev B metal revision 1,sign-off (whole),0.625,0.000,0.085,0,0,473194

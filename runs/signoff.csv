@@ -19,6 +19,26 @@ trig,setup_slack_ns,1.10798
 trig,synth_cells,27790
 trig,timed_endpoints,40516
 trig,wire_length_um,2.63131e+06
+trig_metal1,bench_busy_end_ns,395830
+trig_metal1,bench_busy_start_ns,346765
+trig_metal1,bench_cycles,31433
+trig_metal1,bench_cycles_per_decision,3
+trig_metal1,bench_latency_cycles,14
+trig_metal1,bench_words_per_cycle,1
+trig_metal1,cell_area_um2,438479
+trig_metal1,core_area_um2,2.31321e+06
+trig_metal1,die_area_um2,2.38357e+06
+trig_metal1,excepted_endpoints,2796
+trig_metal1,exceptions,13
+trig_metal1,hold_slack_ns,0.114965
+trig_metal1,max_delays_ns,13.333
+trig_metal1,multicycles,3
+trig_metal1,period_ns,13.333
+trig_metal1,power_mw,49.9124
+trig_metal1,setup_slack_ns,1.10987
+trig_metal1,synth_cells,27812
+trig_metal1,timed_endpoints,40518
+trig_metal1,wire_length_um,2.63263e+06
 trig_revb,bench_busy_end_ns,399750
 trig_revb,bench_busy_start_ns,350365
 trig_revb,bench_cycles,31769
@@ -39,3 +59,23 @@ trig_revb,setup_slack_ns,0.624725
 trig_revb,synth_cells,29889
 trig_revb,timed_endpoints,42874
 trig_revb,wire_length_um,3.02052e+06
+trig_revb_metal1,bench_busy_end_ns,399750
+trig_revb_metal1,bench_busy_start_ns,350365
+trig_revb_metal1,bench_cycles,31769
+trig_revb_metal1,bench_cycles_per_decision,3
+trig_revb_metal1,bench_latency_cycles,14
+trig_revb_metal1,bench_words_per_cycle,1
+trig_revb_metal1,cell_area_um2,473194
+trig_revb_metal1,core_area_um2,2.31321e+06
+trig_revb_metal1,die_area_um2,2.38357e+06
+trig_revb_metal1,excepted_endpoints,2864
+trig_revb_metal1,exceptions,13
+trig_revb_metal1,hold_slack_ns,0.085381
+trig_revb_metal1,max_delays_ns,13.333
+trig_revb_metal1,multicycles,3
+trig_revb_metal1,period_ns,13.333
+trig_revb_metal1,power_mw,50.0852
+trig_revb_metal1,setup_slack_ns,0.624725
+trig_revb_metal1,synth_cells,29909
+trig_revb_metal1,timed_endpoints,42876
+trig_revb_metal1,wire_length_um,3.0213e+06
