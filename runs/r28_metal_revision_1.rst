@@ -180,7 +180,7 @@ rev B metal 1    12 of 12     100%       98.9%       28 of 30       19 of 20
 
 No mutant of the draw lies in the FIRST line. Copies of rev A's metal 1 RTL
 with FIRST tied to 0, and without each of its three terms, each failed the
-``first`` run (bench notes, section 1). The ``first`` run takes the place of
+``first`` run (testbench README, section 4). The ``first`` run takes the place of
 rev B's second ``arming`` run, since sign-off takes at most 12 runs.
 
 6. Views
@@ -196,7 +196,24 @@ differ from the base's by more than 0.1 fF, the tapped nets most (``_7746_``
 Liberty files keep the base's pins and arcs, with figures and table indexes
 written anew.
 
-7. Not checked, and weaknesses
+7. Clean clone and release runs
+===============================
+
+``make signoff NUM_CORES=8`` on a clean clone of commit ``4a62916`` with an
+empty HOME ran for 65 minutes and exited with 0, with the final DEFs of all
+four layouts byte-identical to those above::
+
+  SIGNOFF PASS trig: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS trig_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS trig_metal1: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS trig_revb_metal1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``signoff run --release`` on both changed layouts at that commit::
+
+  SIGNOFF PASS trig_metal1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS trig_revb_metal1: 31 passed; not applicable: rebuilt, levels, faults
+
+8. Not checked, and weaknesses
 ==============================
 
 * Rev A's ``triggered`` output reaches 1.294 ns of slew at ss, 0.21 ns inside
