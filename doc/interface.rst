@@ -341,7 +341,8 @@ Address             Register        Type Contents
 =================== =============== ==== =====================================================================
 0x0000              ID              RO   0x5452_4947
 0x0004              REVISION        RO   [7:0] 0x0A for rev A, [15:8] number of masked comparators, [23:16] 12,
-                                         [31:24] metal revision: 0 in the base layers, 1 with FIRST (5.8)
+                                         [31:24] metal revision: 0 in the base layers, 1 with FIRST (5.8);
+                                         the compact derivative reads [7:0] 0x0C and [31:24] 1 (section 10)
 0x0008              CTRL            RW   [0] ARM, [1] DEFAULT_KEEP, reset value 0x2
 0x0010              STATUS          RO   [3:0] STATE, [4] ARMED, [5] TRIGGERED, [7:6] cross-trigger latches
 0x0020 + 4k         COUNTER k       RO   counter k, k = 0 to 3
@@ -477,3 +478,20 @@ Address             Register        Type Contents
 
 A read of CNT_COUNT while a match is counted returns the value held at one
 core edge, before or after the update (free).
+
+10. Compact derivative
+======================
+
+The compact derivative is rev B with FIRST (5.8) in its base layers, in a
+narrower outline. Its ports, stream timing, latency, decision bits and
+registers are those of rev B with metal revision 1, and REVISION reads
+0x010C_100C: [7:0] 0x0C, [15:8] 16 masked comparators, [23:16] 12 and
+[31:24] 1. The metal revision is 1 in the derivative's base layers and is
+raised by one with each metal-only change of the derivative's base, so it
+never reads like rev B's.
+
+A configuration word takes the write data as they stand in the half period
+after the write edge, where rev A and rev B take them at the edge. The bridge
+holds the data for the whole transfer, so a write reads back the value
+written, as in rev B. Configuration is written only while disarmed, as in
+every revision.
