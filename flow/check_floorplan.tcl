@@ -60,7 +60,11 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $srams] == 6}] sram_count "[llength $srams] SRAMs, target 6"
 
-set halo [expr {int(round(10.0 * $dbu))}]
+# The derivative gives its own targets in FLOORPLAN_HALO, BAND_LIMITS,
+# EDGE_ROWS and CHAIN_LENGTHS. Rev A and rev B keep the defaults, and the last
+# two items are left out for them.
+set halo_um [expr {[info exists ::env(FLOORPLAN_HALO)] ? $::env(FLOORPLAN_HALO) : 10}]
+set halo [expr {int(round($halo_um * $dbu))}]
 set column_of {}
 set boxes {}
 foreach inst $srams {
@@ -117,7 +121,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result [expr {$intruders == 0}] halos "$intruders cells within 10 um of an SRAM"
+result [expr {$intruders == 0}] halos "$intruders cells within $halo_um um of an SRAM"
 
 set soft 0
 foreach blockage [$block getBlockages] {
@@ -202,11 +206,23 @@ placed_result [expr {$utilization <= $target + 1.0 && $utilization >= $target - 
     $utilization $total_cells $free_area $target]
 
 set growth [expr {$::env(REVISION) eq "a" ? 1.08 : 1.0}]
+set band_limits [expr {[info exists ::env(BAND_LIMITS)] ? $::env(BAND_LIMITS) : {west 60 comparator 60 sequencer 60 east 60}}]
 foreach band {west comparator sequencer east} {
   set share [expr {100.0 * [dict get $cell_area $band] / [dict get $row_area $band]}]
   set revb  [expr {$growth * $share}]
-  placed_result [expr {$revb <= 60.0}] "band_$band" \
-    [format "%.1f%% of its rows, %.1f%% at rev B, limit 60 (%.0f um2 cells)" $share $revb [dict get $cell_area $band]]
+  set limit [dict get $band_limits $band]
+  placed_result [expr {$revb <= $limit}] "band_$band" \
+    [format "%.1f%% of its rows, %.1f%% at rev B, limit %s (%.0f um2 cells)" $share $revb $limit [dict get $cell_area $band]]
+}
+
+# Rows of the west and east bands, outside the halos
+if {[info exists ::env(EDGE_ROWS)]} {
+  foreach band {west east} {
+    set index [lsearch $bands $band]
+    set rows_width [expr {[um [expr {[lindex $bands [expr {$index + 2}]] - [lindex $bands [expr {$index + 1}]]}]] - $halo_um}]
+    result [expr {$rows_width >= $::env(EDGE_ROWS)}] "rows_$band" \
+      [format "%.2f um of rows outside the halo, target at least %s" $rows_width $::env(EDGE_ROWS)]
+  }
 }
 puts [format "     %-24s %.0f um2 of cells in the column channels" channels [dict get $cell_area channel]]
 
@@ -382,6 +398,11 @@ result [expr {$chained == $scan_flops}] chain_cover "$chained of $scan_flops sca
 if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   result [expr {[llength $lengths] == 4 && $spread <= 8}] chain_balance "lengths $lengths, spread $spread, limit 8"
+  if {[info exists ::env(CHAIN_LENGTHS)]} {
+    lassign $::env(CHAIN_LENGTHS) shortest longest
+    set outside [llength [lmap length $lengths { expr {$length < $shortest || $length > $longest ? $length : [continue]} }]]
+    result [expr {$outside == 0}] chain_lengths "lengths $lengths, target $shortest to $longest flops"
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -158,8 +158,8 @@ puts "note: $checked SRAM and clock-gate enable pins traced to their flops"
 # ------------------------------------------------------------------------------
 
 # Outline, core, rows, SRAM places and every signal pin must equal the numbers
-# frozen at rev A.
-source [file join [file dirname [info script]] frozen_floorplan.tcl]
+# frozen at rev A, or the derivative's table.
+source [file join [file dirname [info script]] $::env(FLOORPLAN_TABLE)]
 
 proc box_of {box} { return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 

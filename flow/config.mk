@@ -40,11 +40,26 @@ export FAST_LIB_FILES      = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # Rev A takes the frozen outline, SRAM places and pins from
 # frozen_floorplan.tcl. Rev B starts from rev A's floorplan database, written
 # without its standard cells, and keeps all of it.
+# The compact derivative (REVISION c) takes its own outline, SRAM places and
+# pins from compact_floorplan.tcl, and its strap offset puts both supplies
+# over the rows of its narrower west and east bands.
 export REVISION           ?= a
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/pre_floorplan.tcl
+export FLOORPLAN_TABLE     = frozen_floorplan.tcl
+export STRAP_OFFSET        = 13.80
 ifeq ($(REVISION),b)
 export FLOORPLAN_DEF       = $(REVA_FLOORPLAN)
 export UTILIZATION_TARGET  = 45
+else ifeq ($(REVISION),c)
+export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
+export FLOORPLAN_TABLE     = compact_floorplan.tcl
+export STRAP_OFFSET        = 6.90
+export UTILIZATION_TARGET  = 45
+export METAL_REVISION      = 1
+export FLOORPLAN_HALO      = 10
+export BAND_LIMITS         = west 60 comparator 60 sequencer 60 east 60
+export EDGE_ROWS           = 20
+export CHAIN_LENGTHS       = 514 530
 else
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
 export UTILIZATION_TARGET  = 42
@@ -78,7 +93,7 @@ export CHANNEL_DENSITY     = 20
 # route's capacity and the routed ECO did not close. Rev B takes 0.62, where
 # the band came to 59.6%, 7.7% of the die was over and both routes closed
 # (run r25).
-ifeq ($(REVISION),b)
+ifneq ($(REVISION),a)
 export PLACE_DENSITY          = 0.62
 else
 export PLACE_DENSITY          = 0.60
@@ -121,7 +136,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # tree of release 1.3, whose port leaves are all buffers: naming the cells
 # there too gives another tree, and rev A's base is to stay as released
 # (run r27). cts_repair.tcl stops the flow on any port leaf but a buffer.
-ifeq ($(REVISION),b)
+ifneq ($(REVISION),a)
 export CTS_BUFFER_CELLS = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 \
                           sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 else

@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
-source [file join [file dirname [info script]] frozen_floorplan.tcl]
+source [file join [file dirname [info script]] $::env(FLOORPLAN_TABLE)]
 
 proc to_dbu {microns dbu} { return [expr {int(round($microns * $dbu))}] }
 

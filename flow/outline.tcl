@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # The outline was fixed at rev A freeze and stands as numbers in
-# frozen_floorplan.tcl, which floorplan.tcl reads as well. The netlist's cell
+# frozen_floorplan.tcl, or for the derivative in compact_floorplan.tcl
+# (FLOORPLAN_TABLE), which floorplan.tcl reads as well. The netlist's cell
 # area is only measured here, to report the utilization it will reach.
-source [file join [file dirname [info script]] frozen_floorplan.tcl]
+source [file join [file dirname [info script]] $::env(FLOORPLAN_TABLE)]
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

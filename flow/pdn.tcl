@@ -28,9 +28,11 @@ set core_bottom [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / [[ord:
 set met5_offset [expr {fmod(5.27 - $core_bottom + 69.0, 6.9) + 6.9}]
 
 # Straps run to the die edge, where supply_pins.tcl makes their ends into pins.
+# STRAP_OFFSET puts a strap of each supply over the rows of the west and east
+# bands, whose follow-pins reach no other strap.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch 27.60 -offset 13.80 -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch 27.60 -offset $::env(STRAP_OFFSET) -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer met5 -width 1.60 -pitch 27.60 -offset $met5_offset -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
