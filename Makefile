@@ -58,11 +58,13 @@ text_stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
 include tools/trig.mk
 include eco/revb.mk
 
-# The hand-off views of both revisions and of their metal revision 1
+# The hand-off views of both revisions, of their metal revision 1 and of the
+# compact derivative
 .DEFAULT_GOAL := all
 all: route gds views image
 	$(MAKE) --no-print-directory revb-route
 	$(MAKE) --no-print-directory metal1
+	$(MAKE) --no-print-directory compact
 
 .PHONY: all synth floorplan place cts grt route eco eco-margin gds views image check-floorplan utilization clock-report tree-cells clock-check equiv early ci signoff clean
 
@@ -269,6 +271,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(ECO_DIR)/6_final.odb
 # Metal revision 1 of both revisions, with the views of its layouts
 include eco/metal1.mk
 
+# The compact derivative in its narrower slot
+include eco/compact.mk
+
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
@@ -403,7 +408,8 @@ xcheck:
 # ------------------------------------------------------------------------------
 
 # The checks of the function, then the flow through placement with its own
-# checks, equivalence, the scan shift and the early sign-off on the placed DEF.
+# checks, equivalence, the scan shift and the early sign-off on the placed DEF,
+# and the compact derivative's placement with its floorplan check.
 function:
 	signoff run signoff/trig.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function -j $(NUM_CORES)
@@ -412,14 +418,15 @@ ci: function
 	$(MAKE) unit-sequencer sram-model-check
 	$(MAKE) place check-placed check-floorplan equiv scan-check xcheck
 	signoff run signoff/trig.toml --early $(BUILD_DIR)/trig_placed.def --out build/signoff/ci_early -j $(NUM_CORES)
+	$(MAKE) --no-print-directory compact-ci
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
 # Every stage to GDS and the hand-off views, the sign-off command on the
-# result, then the project's own checks on the same layout, for rev A, rev B
-# and metal revision 1 of each. The feed points of
+# result, then the project's own checks on the same layout, for rev A, rev B,
+# metal revision 1 of each and the compact derivative. The feed points of
 # the drop analysis are written again from the routed DEF, and a change of
 # them shows as a change of signoff/trig_power.toml. Each step runs even when
 # an earlier one fails, and the target fails if any did.
@@ -434,6 +441,7 @@ signoff: route gds views image
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	$(MAKE) --no-print-directory metal1-signoff-a || status=1; \
 	$(MAKE) --no-print-directory metal1-signoff-b || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -1,0 +1,129 @@
+# ==============================================================================
+# compact.mk    Compact derivative: sources, trials, layout and checks
+# ==============================================================================
+
+.PHONY: compact-src compact-function compact-trial1 compact-trial2 compact compact-route compact-checks \
+        compact-signoff compact-pins compact-ci
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# Rev B's sources with metal revision 1's change and the derivative's own
+# patch, in a folder of their own. The bench runs are those of rev B's metal
+# revision 1.
+COMPACT_DIR     := build/compact
+COMPACT_PATCH   := eco/compact_rtl.patch
+COMPACT_PATCHES := $(REVB_PATCHES) $(METAL1_PATCH) $(COMPACT_PATCH)
+COMPACT_INPUTS  := $(sort $(wildcard rtl/* model/* tb/*)) design.json $(COMPACT_PATCHES) eco/compact.mk
+
+compact-src: $(COMPACT_DIR)/src/design.json
+
+$(COMPACT_DIR)/src/design.json: $(call metal1_stamp,$(COMPACT_DIR),src,$(COMPACT_INPUTS))
+	rm -rf $(COMPACT_DIR)/src
+	mkdir -p $(COMPACT_DIR)/src/staging
+	cp -r rtl model tb design.json $(COMPACT_DIR)/src/staging/
+	for patch_file in $(COMPACT_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(COMPACT_DIR)/src/staging -i $(PROJECT_DIR)/$$patch_file || exit 1; \
+	done
+	mv $(COMPACT_DIR)/src/staging/rtl $(COMPACT_DIR)/src/staging/model $(COMPACT_DIR)/src/staging/tb $(COMPACT_DIR)/src/
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
+	  move = lambda path: prefix + "/" + path; \
+	  design["files"] = [move(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["inc"] = [move(path) for path in design["bench"]["inc"]]; \
+	  design["model"] = move(design["model"]); \
+	  runs = design["bench"]["plusargs"]; drop = sys.argv[5]; \
+	  assert drop in runs, "no run " + drop; \
+	  runs = [run for run in runs if run != drop]; \
+	  runs.append(sys.argv[4] + " +revb"); \
+	  design["bench"]["plusargs"] = [run + " +metal_revision=1" for run in runs]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(COMPACT_DIR)/src/staging/design.json $(COMPACT_DIR)/src $@.new "$(METAL1_RUN)" "$(METAL1_DROP_b)"
+	rm -rf $(COMPACT_DIR)/src/staging
+	mv $@.new $@
+
+compact-function: compact-src
+	signoff run signoff/trig_compact.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/compact_function -j $(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The derivative's floorplan (compact_floorplan.tcl) narrows the bands and
+# keeps the columns, channels, grid and pin order of rev B.
+COMPACT_BUILD := $(PROJECT_DIR)/build/trig_compact
+compact_rtl    = $(COMPACT_DIR)/src/rtl/trig_pkg.sv $(shell ls $(COMPACT_DIR)/src/rtl/*.sv | grep -v /trig_pkg.sv | tr '\n' ' ')
+compact_make   = $(MAKE) --no-print-directory REVISION=c BUILD_DIR=$(COMPACT_BUILD) \
+                   DESIGN_JSON=$(COMPACT_DIR)/src/design.json TB_DIR=$(COMPACT_DIR)/src/tb \
+                   DOC_IMAGE=doc/layout_compact.png RTL_FILES="$(compact_rtl)"
+
+compact-route: compact-src
+	$(compact_make) route gds views image
+
+compact: compact-route
+
+# ------------------------------------------------------------------------------
+# Trials in the slot
+# ------------------------------------------------------------------------------
+
+# Trial 1 places rev B's netlist with metal revision 1's change, and nothing
+# else, in the slot and routes it globally. Trial 2 does the same with the
+# latch version. Neither is routed in detail. A global route that stops on
+# congestion is the trial's result, so its exit status is not taken: the
+# overflow, the band figures and the congestion picture are printed instead.
+COMPACT_TRIAL1 := $(PROJECT_DIR)/build/compact_trial1
+trial1_make     = $(MAKE) --no-print-directory REVISION=c BUILD_DIR=$(COMPACT_TRIAL1) \
+                    DESIGN_JSON=$(METAL1_DIR_b)/src/design.json RTL_FILES="$(call metal1_rtl,b)"
+trial_figures   = grep -A10 "Final congestion report" $(1)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.log; \
+                  grep -E "GRT-901[12]" $(1)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.log; \
+                  grep -A2 "report_worst_slack" $(1)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_detailed_place.rpt; \
+                  python3 scripts/congestion_map.py $(1)/trig_placed.def \
+                    $(1)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/congestion.rpt $(2)
+
+compact-trial1: metal1-src
+	$(trial1_make) place
+	-$(trial1_make) grt
+	-$(trial1_make) check-floorplan
+	$(call trial_figures,$(COMPACT_TRIAL1),runs/r29_trial1_congestion.png)
+
+compact-trial2: compact-src
+	$(compact_make) place
+	-$(compact_make) grt
+	-$(compact_make) check-floorplan
+	$(call trial_figures,$(COMPACT_BUILD),runs/r29_trial2_congestion.png)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# West and east pins against rev B's final layout
+compact-pins: $(COMPACT_BUILD)/final.def
+	python3 scripts/check_pins.py $(PROJECT_DIR)/build/trig_revb/final.def $<
+
+# The derivative's placement with its own checks and the early sign-off, in
+# continuous integration
+compact-ci: compact-src
+	$(compact_make) place check-placed check-floorplan
+	signoff run signoff/trig_compact.toml --early $(COMPACT_BUILD)/trig_placed.def \
+	  --out build/signoff/compact_ci_early -j $(NUM_CORES)
+
+# The project's own checks on the derivative, as on rev B
+compact-checks: compact-route
+	status=0; \
+	$(compact_make) -o $(COMPACT_BUILD)/final.def clock-check SIGNOFF_PARASITICS=$(PROJECT_DIR)/build/signoff/trig_compact/parasitics || status=1; \
+	$(compact_make) check-placed check-floorplan equiv xcheck || status=1; \
+	$(compact_make) scan-check NETLIST=$(COMPACT_BUILD)/views/$(DESIGN_NAME).v || status=1; \
+	$(compact_make) -o $(COMPACT_BUILD)/final.def utilization || status=1; \
+	$(MAKE) --no-print-directory compact-pins || status=1; \
+	$(compact_make) sram-model-check || status=1; \
+	exit $$status
+
+compact-signoff: compact-route
+	python3 scripts/power_sources.py $(COMPACT_BUILD)/final.def signoff/trig_compact_power.toml
+	status=0; \
+	signoff run signoff/trig_compact.toml --out build/signoff/trig_compact -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	exit $$status
