@@ -99,9 +99,11 @@ compact-trial2: compact-src
 # Checks
 # ------------------------------------------------------------------------------
 
-# West and east pins against rev B's final layout
+# West and east pins against rev B's final layout, and the same check on a
+# copy with one east pin moved in y, which it must fail
 compact-pins: $(COMPACT_BUILD)/final.def
 	python3 scripts/check_pins.py $(PROJECT_DIR)/build/trig_revb/final.def $<
+	sh tests/cases/compact_pin_moved.sh $(PROJECT_DIR)/build/trig_revb/final.def $< | tail -1
 
 # The derivative's placement with its own checks and the early sign-off, in
 # continuous integration
