@@ -8,8 +8,9 @@ Sabang-TRIG design review
 
 Every fault found in the plan's two reviews (R1 to R11, then S1 to S6), while
 the specification was written (O1), in the review of the SRAM port clocks
-after rev A freeze (P1 to P4) and in the review of the precharge amendment
-after release 1.1 (Q1 to Q4) is listed below, with its fix, now in the
+after rev A freeze (P1 to P4), in the review of the precharge amendment
+after release 1.1 (Q1 to Q4) and in the review of the compact derivative
+after release 1.4 (C1 to C5) is listed below, with its fix, now in the
 Sabang-TRIG specification or the interface specification, and the test or run
 that covers it.
 
@@ -106,8 +107,9 @@ P1  At tt with array wiring the second read        serious  None in the clocking
     returned the first word, because the sense              is self-timed from the falling edge. The case  and ff, with and without wiring,
     amplifier still held its last decision when it          is rerun at every corner after a park and      both ports, both bit directions):
     was enabled. A parked port discharges its bit           stays an open risk of the macro until every    open where a case reads the old
-    lines further.                                          case returns the new word (specification 4.2). word
-P2  A port parked low after an access keeps its    serious  One pulse with the select off after each      assertions port0_parked,
+    lines further.                                          case returns the new word (specification       word
+                                                            4.2).
+P2  A port parked low after an access keeps its    serious  One pulse with the select off after each       assertions port0_parked,
     row open, so a later port 0 write into that             port 0 access and after port 1's last lookup   port1_disarmed, write_apart,
     row fights the port 1 access device, and at             once disarmed (Q1), and the port clocks held   port0_reset and port1_reset and the
     power-up about half the ports park selected.            high in core reset with a pulse with the       SRAM model's port rules in every
@@ -132,7 +134,7 @@ Q1  With lookups three cycles apart and a port 1   serious  Port 1 stays selecte
     the read data 1 ns after every rising edge.             bridge. Held high in reset, with a pulse with  0 read of the row that port 1 holds
                                                             the select off after it (specification 4.2).   and the park after disarming
                                                                                                            (run sram_whole_period)
-Q2  An event register V on the falling edge would  serious  No V register. The sequencer takes the        loop arithmetic of the
+Q2  An event register V on the falling edge would  serious  No V register. The sequencer takes the         loop arithmetic of the
     leave V to D only the low phase, 5.87 ns                macros' held read data at the decision edge,   specification, section 4.2, and
     against a 7.7 ns path.                                  and the read and the rule logic share the 20   sign-off setup timing of the read
                                                             ns from the port clock's falling edge          paths
@@ -145,4 +147,30 @@ Q4  The first draft took the end of a precharge    minor    Section 4.2 gives th
     that the falling edge had cut as its own                a run whose high phase is longer than it, and  with high phases of one and two
     length, and said that no deck had completed             states that the kit-netlist decks completed    periods
     the precharge at ss.                                    theirs at ss and still failed.
+C1  The width budget counted the halo gain twice:  serious  The budget starts from the core that the slot  trials 1 and 2 in the slot (run r29)
+    band widths already hold the halos, so                  leaves in whole sites (4,521 sites, 2,079.66   and the die area goal of
+    narrower halos add rows and no width. The               um) and the frozen band widths (896.1 um), so  trig_compact (run r30)
+    draft's bands gave a die of 2,102.1 um, 30,600          the bands give up 182.34 um (specification
+    um2 over its own limit, and its cut missed the          13.2).
+    site grid by one site.
+C2  The comparator band could not route at the     serious  The band keeps rev B's density on its rows and trials 1 and 2 (run r29): rev B's
+    planned density: its 59% was a placed figure,           its port 1 halos and narrows only by losing    netlist overflows the slot, the
+    and at 60.4% placed rev B's route failed (run           cell area. The configuration words move from   latch version routes (runs r29, r30)
+    r25). Band logic in the column channels had             scan flops to latches (about 85,700 um2 less).
+    overflowed in run r04.                                  Two global-route trials come before any
+                                                            detailed route (specification 13.3, 13.4,
+                                                            13.9).
+C3  Rev B's floorplan check would fail every       serious  The derivative's check takes its own targets   the derivative's floorplan check in
+    correct derivative layout (halos, band limits,          for halos, band limits on rows, west and east  CI (make compact-ci), which fails on
+    34 um of west and east rows), and CI runs it.           rows and chain lengths; rev A's and rev B's    trial 1's placement (chain lengths,
+                                                            checks keep theirs (specification 13.8).       band limits)
+C4  The derivative would read REVISION 0x010C100B  serious  REVISION [7:0] reads 0x0C in the derivative    registers run against the
+    like rev B at metal revision 1, and one more            and [31:24] 1 in its base layers, counting on  derivative's model, which fails on
+    metal change on each would make two dies read           with its metal changes (specification 12.5,    rev B's RTL (REVISION reads
+    0x020C100B.                                             13.1; interface specification 10).             0x010c100b, run r30)
+C5  The 92 north pins (167.6 um) would not fit     serious  North pins keep their order at three met2      frozen pin order of trig_compact,
+    over a sequencer band of about 156 um of rows,          tracks (1.38 um, 125.58 um), east pins keep    and scripts/check_pins.py, which
+    and the east pins cannot keep rev B's x at a            rev B's layer, y and order on the new edge,    fails on an east pin moved in y
+    new east edge.                                          and west pins keep rev B's shapes              (make compact-pins)
+                                                            (specification 13.5).
 === ============================================== ======== ============================================== ====================================
