@@ -188,3 +188,24 @@ metal1-wrong: metal1-a
 	grep -q "Verdict: NOT-EQUIVALENT" $(METAL1_WRONG)/eq/equiv.out \
 	  && echo "metal1-wrong: PASS, $(METAL1_WRONG_CASE) was found to differ" \
 	  || { echo "metal1-wrong: FAIL, $(METAL1_WRONG_CASE) was not found to differ"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Pictures of the changed regions
+# ------------------------------------------------------------------------------
+
+# Three pictures of each change, drawn from its final DEF: the whole change,
+# the tap on TRIGGERED with the spare buffer, and the multiplexer with both
+# decision bits. The tapped nets are highlighted but do not size the picture.
+region_image = LAYOUT=$(1) IMAGE=runs/$(2).png REGION_INSTS='$(3)' REGION_NETS='$(4)' REGION_LONG_NETS='$(5)' \
+                 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/region_image.tcl \
+                 > $(dir $(1))$(2).log 2>&1 || { tail -5 $(dir $(1))$(2).log; exit 1; }
+
+.PHONY: metal1-region-images
+
+metal1-region-images: metal1
+	$(call region_image,$(METAL1_DIR_a)/final.def,r28_region_a,spare_centre_b_buf_4_0 spare_centre_c_mux2_1_0 u_sequencer.decision[14]$$_DFF_P_,metal1_triggered metal1_first,_7746_ net30264)
+	$(call region_image,$(METAL1_DIR_a)/final.def,r28_region_a2,u_sequencer.triggered$$_DFFE_PP_ spare_centre_b_buf_4_0,,metal1_triggered metal1_first _7746_ net30264)
+	$(call region_image,$(METAL1_DIR_a)/final.def,r28_region_a3,spare_centre_c_mux2_1_0 u_sequencer.decision[1]$$_DFF_P_ u_sequencer.decision[14]$$_DFF_P_,,metal1_triggered metal1_first _7746_ net30264)
+	$(call region_image,$(METAL1_DIR_b)/final.def,r28_region_b,spare_decision_buf_4_0 spare_output_mux2_1_0 u_sequencer.decision[14]$$_DFF_P_,metal1_triggered metal1_first,net31754 net29291)
+	$(call region_image,$(METAL1_DIR_b)/final.def,r28_region_b2,u_sequencer.triggered$$_DFFE_PP_ u_sequencer.u_rule_table.current[34]$$_DFF_P_ spare_decision_buf_4_0,,metal1_triggered metal1_first net31754 net29291)
+	$(call region_image,$(METAL1_DIR_b)/final.def,r28_region_b3,spare_output_mux2_1_0 u_sequencer.decision[1]$$_DFF_P_ u_sequencer.decision[14]$$_DFF_P_,,metal1_triggered metal1_first net31754 net29291)

@@ -213,7 +213,80 @@ four layouts byte-identical to those above::
   SIGNOFF PASS trig_metal1: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS trig_revb_metal1: 31 passed; not applicable: rebuilt, levels, faults
 
-8. Not checked, and weaknesses
+8. Pictures of the changed regions
+==================================
+
+The pictures below were drawn from each change's final DEF by
+``flow/region_image.tcl`` (``make metal1-region-images``). Only the SRAM outlines, the named cells and the
+named nets are drawn. Standard cells and all other wiring are left out. The
+named cells are filled red, and each net has the same colour in every
+picture: ``metal1_triggered`` green, ``metal1_first`` yellow, the tapped
+TRIGGERED net cyan and the tapped next-TRIGGER net magenta. A tapped net is
+drawn whole, so its base wiring shows next to the new branch. The ruler in
+the lower left corner gives its length in microns.
+
+The table lists the pictures and the width of layout that each one covers.
+
+======================== ======== ==============================================
+Picture                  Width    Region
+======================== ======== ==============================================
+``r28_region_a.png``     864 um   rev A, from the spare buffer to
+                                  ``decision[14]``
+``r28_region_a2.png``    322 um   rev A, the tap on ``_7746_`` and the buffer
+``r28_region_a3.png``    212 um   rev A, the multiplexer and both decision bits
+``r28_region_b.png``     574 um   rev B, from the spare buffer to
+                                  ``decision[14]``
+``r28_region_b2.png``    194 um   rev B, the tap on ``net31754`` and the buffer
+``r28_region_b3.png``    92 um    rev B, the multiplexer and both decision bits
+======================== ======== ==============================================
+
+.. image:: r28_region_a.png
+
+In rev A, ``metal1_triggered`` leaves ``spare_centre_b_buf_4_0`` in column
+B's centre channel. It climbs about 65 um north through the sequencer band
+and comes back into column C's channel at the select input of
+``spare_centre_c_mux2_1_0``. ``metal1_first`` runs 155 um east from the
+multiplexer to ``u_sequencer.decision[14]$_DFF_P_``. Both tapped nets run
+along the same channel.
+
+.. image:: r28_region_a2.png
+
+The branch of ``_7746_`` leaves the base wiring at the A1 input of
+``u_sequencer._3553_``, about 15 um east of
+``u_sequencer.triggered$_DFFE_PP_`` in the comparator band. It runs east along column B's centre channel to the
+buffer's input, 260 um away, in 290 um of wire. This branch is the load that
+raises the slew of ``triggered`` (section 3).
+
+.. image:: r28_region_a3.png
+
+``net30264`` is tapped at the top of its met2 stub over the D input of
+``u_sequencer.decision[1]$_DFF_P_`` and reaches the multiplexer's A0 input in
+10 um. ``metal1_triggered``
+arrives at S from the west, and ``metal1_first`` leaves X for the D input of
+``decision[14]``.
+
+.. image:: r28_region_b.png
+
+In rev B, ``spare_decision_buf_4_0`` stands in the sequencer band.
+``metal1_triggered`` runs 530 um east along column C's centre channel to
+``spare_output_mux2_1_0``, which stands beyond the column's east edge.
+``metal1_first`` rises 46 um on met2 to ``decision[14]``. The magenta wiring
+along the channel is the base route of ``net29291`` from its driver.
+
+.. image:: r28_region_b2.png
+
+``net31754`` is tapped at the end of its met3 wire over the scan input of
+``u_sequencer.u_rule_table.current[34]$_DFF_P_``, the net's nearest pin. The branch steps down eastwards on met1 and met2 to the
+buffer, 139 um away, in 151 um of wire. The ``triggered`` register, whose
+buffer drives the net, stands about 20 um west of the tap.
+
+.. image:: r28_region_b3.png
+
+``net29291`` is tapped at its met3 via over the D input of ``decision[1]``
+and reaches the multiplexer's A0 input in 10 um. ``metal1_first`` rises from X to
+``decision[14]``, and ``metal1_triggered`` arrives at S from the west.
+
+9. Not checked, and weaknesses
 ==============================
 
 * Rev A's ``triggered`` output reaches 1.294 ns of slew at ss, 0.21 ns inside
@@ -227,5 +300,8 @@ four layouts byte-identical to those above::
 * The stage's filter of route faults trusts that a fault 2 um or more from
   new wiring lies between base shapes; sign-off's DRC of the whole GDS is
   what shows that none remains.
-* No picture of the changed region was drawn: the picture script has no
-  highlight, and the changed layouts look as the bases do at full size.
+* The pictures draw each tapped net whole, so the new branch is told apart
+  from the base wiring only by the text. Wires are drawn one pixel wide, which
+  is 0.72 um in rev A's overview, so short stubs there are hard to see. A
+  cell's name is placed from an estimate of its text width and can lie
+  over wiring, as the buffer's name does in the second picture of rev A.
