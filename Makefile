@@ -176,7 +176,7 @@ RC_RULES_typical := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 # The typical corner is written for the hand-off views only.
 export TYPICAL_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 ECO_SCRIPTS   := flow/timing_eco.tcl flow/route_layers.tcl flow/tie_padding.tcl flow/clock_split.tcl \
-                 flow/crossing_hold.tcl
+                 flow/crossing_hold.tcl flow/hole_fill.tcl
 
 eco: $(ECO_DIR)/6_final.odb
 

@@ -235,4 +235,6 @@ report_slack eco
 report_clock_slew eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+source [file join [file dirname [info script]] hole_fill.tcl]
+
 write_db $::env(ECO_OUT)
