@@ -3,7 +3,8 @@
 # ==============================================================================
 
 .PHONY: compact-src compact-function compact-trial1 compact-trial2 compact compact-route compact-checks \
-        compact-signoff compact-pins compact-ci
+        compact-signoff compact-pins compact-ci compact-cfg-word \
+        compact-trial-reference
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -95,6 +96,11 @@ compact-trial2: compact-src
 	-$(compact_make) check-floorplan
 	$(call trial_figures,$(COMPACT_BUILD),runs/r29_trial2_congestion.png)
 
+# Rev B's routed base, drawn the same way for comparison
+compact-trial-reference: revb-route
+	python3 scripts/congestion_map.py build/trig_revb/trig_placed.def \
+	  build/trig_revb/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/congestion.rpt runs/r29_revb_congestion.png
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -112,6 +118,29 @@ compact-ci: compact-src
 	signoff run signoff/trig_compact.toml --early $(COMPACT_BUILD)/trig_placed.def \
 	  --out build/signoff/compact_ci_early -j $(NUM_CORES)
 
+# The configuration latches alone: a legal write must read back, and a write
+# whose data change after the edge must fail the wrapper's assertion.
+CFG_WORD_DIR := $(COMPACT_BUILD)/cfg_word
+
+compact-cfg-word: compact-src
+	mkdir -p $(CFG_WORD_DIR)
+	status=0; \
+	for case in legal changed; do \
+	  printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    $(abspath $(COMPACT_DIR)/src/rtl/trig_clock_gate.sv $(COMPACT_DIR)/src/rtl/trig_cfg_word.sv tests/trig_cfg_word_tb.sv) \
+	    +case=$$case > $(CFG_WORD_DIR)/$$case.f; \
+	  $(call run_simulator,$(CFG_WORD_DIR)/$$case.f,trig_cfg_word_tb,$(CFG_WORD_DIR)/$$case.log); \
+	  exit_status=$$?; \
+	  if ! grep -q "^UNIT CASE $$case DONE" $(CFG_WORD_DIR)/$$case.log; then verdict="FAIL, bench did not finish"; \
+	  elif [ $$case = legal ] && [ $$exit_status -ne 0 ]; then verdict="FAIL, exit status $$exit_status"; \
+	  elif [ $$case = changed ] && ! grep -q "write data changed across the write edge" $(CFG_WORD_DIR)/$$case.log; then \
+	    verdict="FAIL, write_data_held did not fire"; \
+	  else verdict=pass; fi; \
+	  echo "configuration word $$case: $$verdict"; \
+	  case "$$verdict" in FAIL*) status=1;; esac; \
+	done; \
+	exit $$status
+
 # The project's own checks on the derivative, as on rev B
 compact-checks: compact-route
 	status=0; \
@@ -121,6 +150,7 @@ compact-checks: compact-route
 	$(compact_make) -o $(COMPACT_BUILD)/final.def utilization || status=1; \
 	$(MAKE) --no-print-directory compact-pins || status=1; \
 	$(compact_make) sram-model-check || status=1; \
+	$(MAKE) --no-print-directory compact-cfg-word || status=1; \
 	exit $$status
 
 compact-signoff: compact-route

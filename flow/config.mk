@@ -142,6 +142,18 @@ export CTS_BUFFER_CELLS = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_f
 else
 export CTS_BUFFER_CELLS =
 endif
+# The derivative's sinks are denser, and left free the tree builder gave 50
+# of its 165 named core_clk leaf nets 24 to 39 sinks, where rev B has 13 of
+# 203 with 24 to 31.
+# Those leaf buffers grew slow and the tree a level deeper (4.2 to 4.3 ns at
+# the slow corner), and since each port clock inverter skips its leaf buffer,
+# port 0 of g0 fell 1.006 ns before its capture registers, past the window's
+# 1.0 ns. Clusters of at most 24 sinks give 833 leaves and a tree of 3.0 to
+# 3.1 ns. At 10 sinks the tree's skew rose to 211 ps and the port registers
+# spread to 321 ps against the 300 ps that the port budgets assume (run r30).
+ifeq ($(REVISION),c)
+export CTS_SINK_CLUSTER       = 24
+endif
 export FUNC_SDC               = $(SDC_FILE)
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
