@@ -232,3 +232,62 @@ scan                                chains and their lengths unchanged
 
 A chip that reads REVISION [31:24] can tell the two apart, and a capture
 writer that ignores bit 14 works with either.
+
+11. Compact derivative
+======================
+
+The compact derivative (Sabang-TRIG specification, section 13) is a third
+hard block, ``trig_top`` of its own build, for the cost-down capture chip. It
+has rev B's function with FIRST in its base layers, and REVISION reads
+0x010C_100C (interface specification, section 10). Its die is 2,100.0 x
+1,044.48 um (2,193,408 um2), as tall as rev A and rev B, so the decoder and
+the capture writer abut its west and east edges unchanged. Its views are those
+of section 2 under ``build/trig_compact/``, made by ``make compact``.
+
+Its pins keep rev B's edges and order along each edge. The groups are listed
+below, with positions as in section 3.
+
+====== ====== ================================== ================== ===========
+Edge   Layer  Ports                              Span (um)          Pitch (um)
+====== ====== ================================== ================== ===========
+west   met3   ``rx_*`` (46)                      y 460.70 to 583.10 2.72
+east   met3   ``tx_*`` (62)                      y 438.94 to 604.86 2.72
+north  met2   ``ahb_*`` (90), ``hclk``,          x 1,469.01 to      1.38
+              ``hresetn``                        1,594.59
+south  met2   ``core_clk``                       x 1,049.95         --
+south  met2   ``core_rst_n``, ``scan_*`` (10),   x 1,518.69 to      1.84
+              ``xtrig_in[1:0]``,                 1,544.45
+              ``xtrig_out[1:0]``
+====== ====== ================================== ================== ===========
+
+The west pins have rev B's shapes, and the east pins rev B's layer, y
+positions and depth on the edge at x 2,100.0 um, so a decoder and a capture
+writer that abut rev B abut the derivative with the same wiring. The north
+pins stand at three met2 tracks where rev B's stand at four.
+
+The grid has the straps of section 4 with the met4 straps moved, so that both
+supplies cross the rows of the narrower west and east bands. Their places are
+listed below.
+
+====== ===== ================ ======================== ==========
+Layer  Net   Direction        First centre (um)        Pitch (um)
+====== ===== ================ ======================== ==========
+met4   VSS   vertical         x 17.02                  27.60
+met4   VDD   vertical         x 30.82                  27.60
+met5   VDD   horizontal       y 5.27                   27.60
+met5   VSS   horizontal       y 19.07                  27.60
+====== ===== ================ ======================== ==========
+
+The last met4 straps stand at x 2,073.22 (VDD) and 2,087.02 um (VSS). The
+met5 strap ends on the west and east edges keep rev B's y positions. The
+drop analysis fed the block at the met4 ends on the north and south edges
+only, as for rev A and rev B.
+
+The configuration words are held in latches (specification, section 13.4).
+They keep their values through both resets and are written only while
+disarmed, as in rev B. They are not on the scan chains, which hold 2,089
+flops in four chains, so the configuration is tested by writing and reading
+it back over AHB. The clocks, resets, cross-trigger, duty cycle and timing
+budgets are those of sections 5 to 8. The metal revision field reads 1 in the
+derivative's base layers, and a metal-only change of the derivative raises it
+to 2.
