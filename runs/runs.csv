@@ -51,3 +51,5 @@ r27_revb_buffer_tree,a546a9d rev B with SETUP_SLACK_MARGIN 0.9 (not taken),parti
 r27_revb_buffer_tree,a546a9d rev B,sign-off (whole),0.625,0.000,0.085,0,0,473194
 r28_metal_revision_1,82efe67 rev A metal revision 1,sign-off (whole),1.110,0.000,0.115,0,0,438479
 r28_metal_revision_1,82efe67 rev B metal revision 1,sign-off (whole),0.625,0.000,0.085,0,0,473194
+r29_compact_trials,2aa4b97 trial 1 (rev B netlist in the slot),global route (stopped),2.753,0.000,,35670,,458179
+r29_compact_trials,2aa4b97 trial 2 (latch version in the slot),global route,0.858,0.000,,6756,,367660
