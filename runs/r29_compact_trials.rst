@@ -2,9 +2,9 @@
 .. r29_compact_trials.rst    Compact derivative: placed and routed trials in the slot
 .. ==============================================================================
 
-==================================================================
+===================================================================
 Run r29: rev B's netlist and the latch version in the 2,100 um slot
-==================================================================
+===================================================================
 
 The compact derivative must fit a slot of 2,100.0 x 1,044.48 um, whose core
 leaves 713.76 um for the four bands against rev B's 896.1 um (specification,
