@@ -19,6 +19,26 @@ trig,setup_slack_ns,1.10798
 trig,synth_cells,27790
 trig,timed_endpoints,40516
 trig,wire_length_um,2.63131e+06
+trig_compact,bench_busy_end_ns,399750
+trig_compact,bench_busy_start_ns,350365
+trig_compact,bench_cycles,31769
+trig_compact,bench_cycles_per_decision,3
+trig_compact,bench_latency_cycles,14
+trig_compact,bench_words_per_cycle,1
+trig_compact,cell_area_um2,377432
+trig_compact,core_area_um2,2.12691e+06
+trig_compact,die_area_um2,2.19341e+06
+trig_compact,excepted_endpoints,2870
+trig_compact,exceptions,13
+trig_compact,hold_slack_ns,0.135028
+trig_compact,max_delays_ns,13.333
+trig_compact,multicycles,3
+trig_compact,period_ns,13.333
+trig_compact,power_mw,49.2005
+trig_compact,setup_slack_ns,0
+trig_compact,synth_cells,31499
+trig_compact,timed_endpoints,27663
+trig_compact,wire_length_um,2.40938e+06
 trig_metal1,bench_busy_end_ns,395830
 trig_metal1,bench_busy_start_ns,346765
 trig_metal1,bench_cycles,31433
