@@ -53,3 +53,6 @@ r28_metal_revision_1,82efe67 rev A metal revision 1,sign-off (whole),1.110,0.000
 r28_metal_revision_1,82efe67 rev B metal revision 1,sign-off (whole),0.625,0.000,0.085,0,0,473194
 r29_compact_trials,2aa4b97 trial 1 (rev B netlist in the slot),global route (stopped),2.753,0.000,,35670,,458179
 r29_compact_trials,2aa4b97 trial 2 (latch version in the slot),global route,0.858,0.000,,6756,,367660
+r30_compact_signoff,7fb9f98 derivative with the tree builder's own clusters,sign-off (whole),0.455,0.000,0.104,0,0,378530
+r30_compact_signoff,2aa4b97 with clusters of 10 (not taken),sign-off (whole),0.444,0.000,0.132,0,1,
+r30_compact_signoff,2aa4b97 derivative with clusters of 24,sign-off (whole),0.557,0.000,0.135,0,0,377432
