@@ -95,7 +95,7 @@ was replaced by the tree of 24.
 
 with the frozen pin order against rev B's final DEF (``pin_order``: 0
 changes), equivalence of the final netlist to the synthesized one (9,965
-registers, the 7,608 latches included), DRC and LVS clean, and the die
+registers), DRC and LVS clean, and the die
 area goal met (2,193,408 um2 against 2,193,500). The figures against rev B's
 run r27 are listed below. Setup is given at edge-triggered endpoints; every
 latch borrows from its write data, so sign-off's setup figure, which counts
