@@ -274,6 +274,9 @@ include eco/metal1.mk
 # The compact derivative in its narrower slot
 include eco/compact.mk
 
+# Integration check of the kit's 1 KB dual-port SRAMs
+include eco/macro_check.mk
+
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
