@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: compact-src compact-function compact-trial1 compact-trial2 compact compact-route compact-checks \
-        compact-signoff compact-pins compact-ci compact-cfg-word \
+        compact-signoff compact-pins compact-ci compact-cfg-word compact-cfg-phase \
         compact-trial-reference
 
 # ------------------------------------------------------------------------------
@@ -141,6 +141,46 @@ compact-cfg-word: compact-src
 	done; \
 	exit $$status
 
+# Every configuration word's gate must open only in core_clk's high phase
+# after a write edge of its own word, over real AHB writes to every word. The
+# planted case inverts core_clk at the gate of MASK_CMP 14 word 0 in a copy of
+# the sources, as mutant 14 of the sign-off draw does, and must fail there.
+CFG_PHASE_DIR     := $(COMPACT_BUILD)/cfg_phase
+CFG_PHASE_PLANTED := $(CFG_PHASE_DIR)/planted
+
+compact-cfg-phase: compact-src
+	rm -rf $(CFG_PHASE_DIR)
+	mkdir -p $(CFG_PHASE_PLANTED)
+	cp $(COMPACT_DIR)/src/rtl/*.sv $(CFG_PHASE_PLANTED)/
+	sed -i -e 's/parameter int WIDTH = 32$$/parameter int WIDTH = 32, parameter bit PLANTED = 0/' \
+	  -e 's/\.clk         (clk),/.clk         (clk ^ PLANTED),/' $(CFG_PHASE_PLANTED)/trig_cfg_word.sv
+	sed -i "s/\.WIDTH (32)$$/.WIDTH (32), .PLANTED (WORD_ADDR == 16'h0780)/" $(CFG_PHASE_PLANTED)/trig_mask_cmp.sv
+	[ $$(grep -c PLANTED $(CFG_PHASE_PLANTED)/trig_cfg_word.sv) -eq 2 ] && \
+	  [ $$(grep -c PLANTED $(CFG_PHASE_PLANTED)/trig_mask_cmp.sv) -eq 1 ] || \
+	  { echo "configuration phase planted: FAIL, the fault could not be planted"; exit 1; }
+	status=0; \
+	for case in legal planted; do \
+	  if [ $$case = legal ]; then rtl="$(abspath $(compact_rtl))"; \
+	  else rtl="$(abspath $(patsubst $(COMPACT_DIR)/src/rtl/%,$(CFG_PHASE_PLANTED)/%,$(compact_rtl)))"; fi; \
+	  printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    $(SRAM_MODEL) $$rtl $(abspath tests/trig_cfg_phase_tb.sv) +seed=1 > $(CFG_PHASE_DIR)/$$case.f; \
+	  $(call run_simulator,$(CFG_PHASE_DIR)/$$case.f,trig_cfg_phase_tb,$(CFG_PHASE_DIR)/$$case.log); \
+	  exit_status=$$?; \
+	  if [ $$case = legal ]; then \
+	    if ! grep -q "^BENCH PASS" $(CFG_PHASE_DIR)/$$case.log; then verdict="FAIL, no BENCH PASS"; \
+	    elif [ $$exit_status -ne 0 ]; then verdict="FAIL, exit status $$exit_status"; \
+	    else verdict=pass; fi; \
+	  elif [ $$exit_status -eq 0 ] || grep -q "^BENCH PASS" $(CFG_PHASE_DIR)/$$case.log; then verdict="FAIL, the bench passed"; \
+	  elif ! grep -q "g_mask\[14\]\.u_mask_cmp\.g_word\[0\]\..*gated clock rose while core_clk was low" $(CFG_PHASE_DIR)/$$case.log; then \
+	    verdict="FAIL, not on the planted gate's phase"; \
+	  elif grep "gated clock" $(CFG_PHASE_DIR)/$$case.log | grep -qv "g_mask\[14\]\.u_mask_cmp\.g_word\[0\]\."; then \
+	    verdict="FAIL, other gates reported"; \
+	  else verdict=pass; fi; \
+	  echo "configuration phase $$case: $$verdict"; \
+	  case "$$verdict" in FAIL*) status=1;; esac; \
+	done; \
+	exit $$status
+
 # The project's own checks on the derivative, as on rev B
 compact-checks: compact-route
 	status=0; \
@@ -151,6 +191,7 @@ compact-checks: compact-route
 	$(MAKE) --no-print-directory compact-pins || status=1; \
 	$(compact_make) sram-model-check || status=1; \
 	$(MAKE) --no-print-directory compact-cfg-word || status=1; \
+	$(MAKE) --no-print-directory compact-cfg-phase || status=1; \
 	exit $$status
 
 compact-signoff: compact-route

@@ -42,3 +42,12 @@ reason = "each configuration word is held in latches on its gated clock, written
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef   = "build/trig_compact/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = "tb/trig_sram_model.sv"
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "trig_cfg_phase_tb"
+files    = ["tests/trig_cfg_phase_tb.sv"]
+plusargs = ["+seed=1"]
