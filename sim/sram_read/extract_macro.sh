@@ -2,13 +2,15 @@
 # ==============================================================================
 # extract_macro.sh    Flat extraction of the SRAM macro's layout
 # ==============================================================================
-# Magic flattens the kit's layout of sky130_sram_1kbyte_1rw1r_8x1024_8 and
-# extracts it with coupling capacitance into FOLDER/macro_flat.spice. The
-# extraction takes about five minutes on one core and is kept between runs:
-# an existing netlist is not made again. Used by run.sh and whole_period.sh.
+# Magic flattens the kit's layout of a macro (by default
+# sky130_sram_1kbyte_1rw1r_8x1024_8) and extracts it with coupling
+# capacitance into FOLDER/macro_flat.spice. The extraction takes about five
+# minutes on one core and is kept between runs: an existing netlist is not
+# made again. Used by run.sh, whole_period.sh and gate.sh.
 set -euo pipefail
 
 folder=$1
+macro=${2:-sky130_sram_1kbyte_1rw1r_8x1024_8}
 if [ -s "$folder/macro_flat.spice" ]; then
     exit 0
 fi
@@ -16,7 +18,7 @@ rm -rf "$folder"
 mkdir -p "$folder"
 printf '%s\n' \
     "addpath $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/mag" \
-    "load sky130_sram_1kbyte_1rw1r_8x1024_8" \
+    "load $macro" \
     "flatten macro_flat" \
     "load macro_flat" \
     "extract path ." \

@@ -5,7 +5,8 @@
 """Writes the reduced SRAM netlist of the extracted corners of run.sh.
 
 The input is the flat netlist that Magic extracts from the kit's layout of
-sky130_sram_1kbyte_1rw1r_8x1024_8, with its devices' junction areas and the
+one of the 1 KB dual-port macros in macros.py (by default
+sky130_sram_1kbyte_1rw1r_8x1024_8), with its devices' junction areas and the
 wiring capacitance of every net. The output keeps every device outside the
 main bit-cell array, the bit cells of the read columns in every row and the
 accessed rows whole, as run.sh keeps them from the kit's netlist. A
@@ -16,12 +17,12 @@ measures get its names, and every other node a short one.
 Fingers are merged into devices with a multiplier, and capacitors into one
 for each pair of nodes.
 
-Usage: reduce_extracted.py FLAT OUT_DIR VSUPPLY ROWS WORDS OTHER START0 START1
+Usage: reduce_extracted.py FLAT OUT_DIR VSUPPLY ROWS WORDS OTHER START0 START1 [MACRO]
 
 ROWS and WORDS are comma-separated lists (rows kept whole and the words they
 hold), OTHER is the word held by every other cell of the read columns, and
 START0 and START1 are not used by the extracted deck but keep the argument
-list of run.sh's array writer. The script fails on any line it cannot parse
+list of run.sh's array writer. Words are decimal or 0x hexadecimal. The script fails on any line it cannot parse
 and on any net it cannot find.
 """
 
@@ -29,16 +30,7 @@ import re
 import sys
 from collections import defaultdict
 
-COLUMN = 5
-PREFIX = "sky130_sram_1kbyte_1rw1r_8x1024_8_"
-# Magic names a net of the flattened layout after one of its labels, with
-# the instance path joined by dots. Port 0 is the read-write port (control
-# logic control_logic_rw), port 1 the read port (control_logic_r).
-BANK = PREFIX + "bank_0."
-ARRAY = BANK + PREFIX + "replica_bitcell_array_0."
-CONTROL = {0: PREFIX + "control_logic_rw_0.", 1: PREFIX + "control_logic_r_0."}
-MUX = {0: BANK + PREFIX + "port_data_0." + PREFIX + "write_driver_array_0.",
-       1: BANK + PREFIX + "port_data_0_0." + PREFIX + "sense_amp_array_0."}
+from macros import MACROS, DEFAULT
 
 
 def fail(message):
@@ -68,13 +60,25 @@ def femto(text):
 
 
 def main():
-    if len(sys.argv) != 9:
-        fail("usage: FLAT OUT_DIR VSUPPLY ROWS WORDS OTHER START0 START1")
+    if len(sys.argv) not in (9, 10):
+        fail("usage: FLAT OUT_DIR VSUPPLY ROWS WORDS OTHER START0 START1 [MACRO]")
     flat, out, vsupply = sys.argv[1], sys.argv[2], float(sys.argv[3])
     rows = [int(r) for r in sys.argv[4].split(",")]
-    words = [int(w) for w in sys.argv[5].split(",")]
-    other = int(sys.argv[6])
+    words = [int(w, 0) for w in sys.argv[5].split(",")]
+    other = int(sys.argv[6], 0)
     held = dict(zip(rows, words))
+    macro = MACROS[sys.argv[9] if len(sys.argv) == 10 else DEFAULT]
+    column, per_row, width = macro["column"], macro["words_per_row"], macro["width"]
+    array_rows, array_columns = macro["rows"], 64
+    # Magic names a net of the flattened layout after one of its labels, with
+    # the instance path joined by dots. Port 0 is the read-write port (control
+    # logic control_logic_rw), port 1 the read port (control_logic_r).
+    prefix = macro["name"] + "_"
+    bank = prefix + "bank_0."
+    ARRAY = bank + prefix + "replica_bitcell_array_0."
+    CONTROL = {0: prefix + "control_logic_rw_0.", 1: prefix + "control_logic_r_0."}
+    MUX = {0: bank + prefix + "port_data_0." + prefix + "write_driver_array_0.",
+           1: bank + prefix + "port_data_0_0." + prefix + "sense_amp_array_0."}
 
     devices, caps = [], []
     with open(flat) as stream:
@@ -112,9 +116,9 @@ def main():
                 if side in storage[place]:
                     fail(f"two {side} nodes in row {place[0]} column {place[1]}")
                 storage[place][side] = inner
-    if len(storage) != 128 * 64 or any(len(n) != 2 for n in storage.values()):
+    if len(storage) != array_rows * array_columns or any(len(n) != 2 for n in storage.values()):
         fail(f"{len(storage)} bit cells with both storage nodes, 8192 expected")
-    keep = {p for p in storage if p[0] in held or p[1] % 8 == COLUMN}
+    keep = {p for p in storage if p[0] in held or p[1] % per_row == column}
     gone = {n for p, nodes in storage.items() if p not in keep for n in nodes.values()}
 
     def dropped(node):
@@ -124,24 +128,28 @@ def main():
     alias = {"VSUBS": "0", "vssd1": "0", "vccd1": "vccd1"}
     for pin in ("clk0", "clk1", "csb0", "csb1", "web0"):
         alias[pin] = pin
-    alias["wmask0[0]"] = "wmask0"
-    for i in range(10):
+    if macro["lanes"] == 1:
+        alias["wmask0[0]"] = "wmask0"
+    else:
+        for lane in range(macro["lanes"]):
+            alias[f"wmask0[{lane}]"] = f"wmask0_{lane}"
+    for i in range(macro["address_bits"]):
         alias[f"addr0[{i}]"] = f"addr0_{i}"
         alias[f"addr1[{i}]"] = f"addr1_{i}"
-    for i in range(8):
+    for i in range(width):
         alias[f"din0[{i}]"] = f"din0_{i}"
         alias[f"dout0[{i}]"] = f"dout0_{i}"
         alias[f"dout1[{i}]"] = f"dout1_{i}"
     for port in (0, 1):
         for net in ("p_en_bar", "s_en", "wl_en", "rbl_bl"):
             alias[f"{CONTROL[port]}{net}"] = f"{net}{port}"
-        for c in range(64):
+        for c in range(array_columns):
             alias[f"{ARRAY}bl_{port}_{c}"] = f"bl_{port}_{c}"
             alias[f"{ARRAY}br_{port}_{c}"] = f"br_{port}_{c}"
-        for r in range(128):
+        for r in range(array_rows):
             alias[f"{ARRAY}wl_{port}_{r}"] = f"wl_{port}_{r}"
         alias[f"{ARRAY}rbl_wl_{port}_{port}"] = f"rbl_wl{port}"
-        for j in range(8):
+        for j in range(width):
             alias[f"{MUX[port]}bl_{j}"] = f"xdata{port}.bl_out_{j}"
             alias[f"{MUX[port]}br_{j}"] = f"xdata{port}.br_out_{j}"
     alias[CONTROL[0] + "w_en"] = "w_en0"
@@ -232,15 +240,15 @@ def main():
     with open(f"{out}/cells.ic", "w") as states:
         for (r, c) in sorted(keep):
             word = held.get(r, other)
-            bit = bit_of(word, c // 8)
+            bit = bit_of(word, c // per_row)
             states.write(f".ic v(xcell_r{r}_c{c}.q)={bit * vsupply:g} "
                          f"v(xcell_r{r}_c{c}.q_bar)={(1 - bit) * vsupply:g}\n")
         # The bit lines, the column mux outputs and the replica bit lines
         # start precharged, as in the kit netlist's deck.
         for port in (0, 1):
-            for c in range(64):
+            for c in range(array_columns):
                 states.write(f".ic v(bl_{port}_{c})={vsupply:g} v(br_{port}_{c})={vsupply:g}\n")
-            for j in range(8):
+            for j in range(width):
                 states.write(f".ic v(xdata{port}.bl_out_{j})={vsupply:g} "
                              f"v(xdata{port}.br_out_{j})={vsupply:g}\n")
             states.write(f".ic v(rbl_bl{port})={vsupply:g}\n")
@@ -249,7 +257,8 @@ def main():
         for node, name in sorted(alias.items()):
             names.write(f"{name} {node}\n")
     print(f"{kept_devices} of {len(devices)} devices as {len(groups)}, "
-          f"{len(keep)} of 8192 bit cells, {grounded} capacitors moved to ground")
+          f"{len(keep)} of {array_rows * array_columns} bit cells, "
+          f"{grounded} capacitors moved to ground")
 
 
 if __name__ == "__main__":
