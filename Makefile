@@ -422,6 +422,7 @@ ci: function
 	$(MAKE) place check-placed check-floorplan equiv scan-check xcheck
 	signoff run signoff/trig.toml --early $(BUILD_DIR)/trig_placed.def --out build/signoff/ci_early -j $(NUM_CORES)
 	$(MAKE) --no-print-directory compact-ci
+	$(MAKE) --no-print-directory macro-check
 
 # ------------------------------------------------------------------------------
 # Whole sign-off

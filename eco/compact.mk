@@ -115,6 +115,7 @@ compact-pins: $(COMPACT_BUILD)/final.def
 # continuous integration
 compact-ci: compact-src
 	$(compact_make) place check-placed check-floorplan
+	$(MAKE) --no-print-directory compact-cfg-word compact-cfg-phase
 	signoff run signoff/trig_compact.toml --early $(COMPACT_BUILD)/trig_placed.def \
 	  --out build/signoff/compact_ci_early -j $(NUM_CORES)
 
