@@ -277,6 +277,9 @@ include eco/compact.mk
 # Integration check of the kit's 1 KB dual-port SRAMs
 include eco/macro_check.mk
 
+# Latch, path, read and pulse reports on sign-off's parasitics
+include eco/timing_report.mk
+
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
