@@ -21,15 +21,18 @@ models=$PDK_ROOT/sky130A/libs.tech/combined/sky130.lib.spice
 jobs=${SRAM_GATE_JOBS:-7}
 
 # Read time allowed after the port clock's falling edge, in ns: the latest
-# right bit of run sram_whole_period at ss, plus the smallest routed read-path
-# slack at ss of run r30, less the lane multiplexer's delay at ss.
+# right bit of run sram_whole_period at ss, plus the smallest routed port 1
+# read-path slack at ss of run r30 (SRAM 1's dout1[0] to the sequencer, with
+# the read derate, make timing-reads), less a mux4_1's worst data arc at ss
+# in that path with sign-off's late derate of 1.05 (1.682 ns, make
+# timing-reads).
 read_time=8.26
-read_slack=${SRAM_GATE_SLACK:-}
-lane_mux=${SRAM_GATE_MUX:-}
+read_slack=${SRAM_GATE_SLACK:-2.334}
+lane_mux=${SRAM_GATE_MUX:-1.766}
 
-# The port clock's high pulse at the macro pin at ss, in ns, which the high
-# pulse derived from the precharge's own end must fit.
-pin_pulse=${SRAM_GATE_PULSE:-}
+# The port clock's least high pulse at a macro pin at ss in run r30, in ns,
+# which the high pulse derived from the precharge's own end must fit.
+pin_pulse=${SRAM_GATE_PULSE:-12.999}
 
 declare -A macro_name=(
     [8x1024]=sky130_sram_1kbyte_1rw1r_8x1024_8

@@ -215,11 +215,19 @@ def main():
             continue
         clk = f"v(clk{port}) val={half:g}"
         for j in range(width):
+            meas(f"{label}_end_b{j} find v(dout{port}_{j}) at={sample:.6e}")
             if bit_of(word, j):
-                meas(f"{label}_read_b{j} trig {clk} fall=1 td={fall - 1e-9:.6e} "
-                     f"targ v(dout{port}_{j}) val={half:g} rise=1 td={fall:.6e}")
-                meas(f"{label}_settle_b{j} trig {clk} fall=1 td={fall - 1e-9:.6e} "
-                     f"targ v(dout{port}_{j}) val={0.9 * vsupply:g} rise=1 td={fall:.6e}")
+                # A one bit can rise before the sense enable and dip when it
+                # fires, so its read and settling times are its last rises
+                # through half supply and 90% inside the window, whose ends
+                # are pinned low and high.
+                window = f"{label}_window_b{j}"
+                measures.append(f"let {window} = v(dout{port}_{j}) * (time gt {fall:.6e}) * "
+                                f"(time lt {sample + HOLD:.6e}) + {vsupply:g} * (time ge {sample + HOLD:.6e})")
+                for kind, level in (("read", half), ("settle", 0.9 * vsupply)):
+                    meas(f"{label}_{kind}_last_b{j} when {window}={level:g} rise=last")
+                    measures.append(f"let {label}_{kind}_b{j} = {label}_{kind}_last_b{j} - {fall:.6e}")
+                    measures.append(f"print {label}_{kind}_b{j}")
                 meas(f"{label}_low_b{j} min v(dout{port}_{j}) from={fall + allowed:.6e} "
                      f"to={sample + HOLD:.6e}")
                 tail = f"val={0.9 * vsupply:g} fall=1"

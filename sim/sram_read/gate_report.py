@@ -21,8 +21,12 @@ from its own end as in run sram_whole_period (the end after the rising edge
 plus 0.33 ns for the clock's slew at the pin and the 50 ps step) exceeds
 PULSE. A macro passes if no access of any of its jobs is wrong or late.
 
-The read derate is the slowest right read (the latest one bit's half-supply
-crossing after the falling edge) over the Liberty's clock-to-read-data delay
+The read and settling times of a one bit are its last rises through half
+supply and 90% between the falling edge and the window's end. A bit that
+misses the allowed time is late, and wrong if it is still wrong at the
+sampling edge. The read derate is the slowest read whose bits are all right
+at the sampling edge (the latest one bit's read time, and its settling
+time beside it) over the Liberty's clock-to-read-data delay
 at the deck's 6.89 fF, from the Liberty that sign-off would load at ss (the
 kit's typical one, the only one of these macros).
 
@@ -81,6 +85,7 @@ def main():
     verdict = defaultdict(lambda: "pass")
     port1_wrong = defaultdict(bool)
     slowest = defaultdict(float)
+    settled = defaultdict(float)
     table.append(f"allowed read time {allowed:.3f} ns = {read:.3f} + {slack:.3f} - {mux:.3f}; "
                  f"port clock high pulse at the pin {pulse:.3f} ns")
     table.append("")
@@ -90,15 +95,21 @@ def main():
         key, process, _ = job.split("_")
         supply = SUPPLY[process]
         try:
-            names = [line.split()[2] for line in open(f"{folder}/{job}/measures.cir")
-                     if line.startswith("meas tran")]
+            names = [line.split()[2] if line.startswith("meas tran") else line.split()[1]
+                     for line in open(f"{folder}/{job}/measures.cir")
+                     if line.startswith(("meas tran", "print "))]
             found = values(f"{folder}/{job}/ngspice.log")
             seconds = open(f"{folder}/{job}/seconds").read().strip()
         except OSError as error:
             notes.append(f"{job}: missing ({error.strerror}: {error.filename})")
             broken = True
             continue
-        access = defaultdict(lambda: {"wrong": [], "read": 0.0, "settle": 0.0, "precharge": None})
+        access = defaultdict(lambda: {"wrong": [], "read": 0.0, "settle": 0.0, "precharge": None,
+                                      "end": {}})
+        for name in names:
+            end = re.match(r"(p[01]_[a-z]+)_end_b(\d+)$", name)
+            if end and name in found:
+                access[end.group(1)]["end"][int(end.group(2))] = found[name]
         for name in names:
             label = re.match(r"(p[01]_[a-z]+)", name).group(1)
             entry = access[label]
@@ -109,9 +120,13 @@ def main():
             value = found[name]
             bit = re.search(r"_b(\d+)(_q[01])?$", name)
             if re.search(r"_peak_b\d+$", name) and value > 0.1 * supply:
-                entry["wrong"].append(f"b{bit.group(1)} zero at {value:.2f} V")
+                final = entry["end"].get(int(bit.group(1)), supply)
+                kind = "wrong" if final > 0.1 * supply else "late"
+                entry["wrong"].append(f"b{bit.group(1)} zero {kind} ({value:.2f} V)")
             elif re.search(r"_low_b\d+$", name) and value < 0.9 * supply:
-                entry["wrong"].append(f"b{bit.group(1)} one at {value:.2f} V")
+                final = entry["end"].get(int(bit.group(1)), 0.0)
+                kind = "wrong" if final < 0.9 * supply else "late"
+                entry["wrong"].append(f"b{bit.group(1)} one {kind} ({value:.2f} V)")
             elif re.search(r"_q1$", name) and value < 0.5 * supply:
                 entry["wrong"].append(f"b{bit.group(1)} cell at {value:.2f} V")
             elif re.search(r"_q0$", name) and value > 0.5 * supply:
@@ -134,8 +149,9 @@ def main():
                 verdict[key] = "fail"
                 if label.startswith("p1"):
                     port1_wrong[key] = True
-            elif label != "p0_write":
+            if label != "p0_write" and not any(" wrong " in item for item in entry["wrong"]):
                 slowest[key] = max(slowest[key], entry["read"])
+                settled[key] = max(settled[key], entry["settle"])
             margin = allowed - entry["settle"] if entry["settle"] else None
             table.append(
                 f"{job:22} {label:10} "
@@ -150,8 +166,9 @@ def main():
     for key in sorted({job.split("_")[0] for job in jobs}):
         liberty = liberty_read(LIBERTY.format(pdk=pdk, name=MACRO[key]))
         derate = slowest[key] / liberty if slowest[key] else 0.0
-        table.append(f"{MACRO[key]}: {verdict[key]}; slowest right read {slowest[key]:.3f} ns, "
-                     f"Liberty {liberty:.3f} ns at 6.89 fF, read derate {derate:.1f} (estimates)")
+        table.append(f"{MACRO[key]}: {verdict[key]}; slowest right read {slowest[key]:.3f} ns "
+                     f"(90% at {settled[key]:.3f} ns), Liberty {liberty:.3f} ns at 6.89 fF, "
+                     f"read derate {derate:.1f} (at 90%: {settled[key] / liberty:.1f}) (estimates)")
     if "8x1024" in {job.split("_")[0] for job in jobs} and any(j.startswith("8x1024_ss") for j in jobs):
         if not port1_wrong["8x1024"]:
             notes.append("the current macro does not give port 1's failure at ss")
