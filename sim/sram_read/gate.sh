@@ -16,9 +16,10 @@ here=$(cd "$(dirname "$0")" && pwd)
 build=${SRAM_GATE_BUILD:-$here/../../build/sram_gate}
 models=$PDK_ROOT/sky130A/libs.tech/combined/sky130.lib.spice
 
-# One ss job of the 8x1024 holds about 4.5 GB, and twelve side by side once
-# met the machine's memory limit.
-jobs=${SRAM_GATE_JOBS:-7}
+# One job holds about 4.7 GB (8x1024) or 6.2 GB (32x256), most of it the
+# models, and twelve side by side once met the machine's 48 GB. Six 32x256
+# jobs take about 37 GB.
+jobs=${SRAM_GATE_JOBS:-6}
 
 # Read time allowed after the port clock's falling edge, in ns: the latest
 # right bit of run sram_whole_period at ss, plus the smallest routed port 1
