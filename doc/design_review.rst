@@ -9,8 +9,9 @@ Sabang-TRIG design review
 Every fault found in the plan's two reviews (R1 to R11, then S1 to S6), while
 the specification was written (O1), in the review of the SRAM port clocks
 after rev A freeze (P1 to P4), in the review of the precharge amendment
-after release 1.1 (Q1 to Q4) and in the review of the compact derivative
-after release 1.4 (C1 to C5) is listed below, with its fix, now in the
+after release 1.1 (Q1 to Q4), in the review of the compact derivative
+after release 1.4 (C1 to C5) and in the review of the other-memory gate
+after release 1.5 (M1 to M5) is listed below, with its fix, now in the
 Sabang-TRIG specification or the interface specification, and the test or run
 that covers it.
 
@@ -173,4 +174,26 @@ C5  The 92 north pins (167.6 um) would not fit     serious  North pins keep thei
     and the east pins cannot keep rev B's x at a            rev B's layer, y and order on the new edge,    fails on an east pin moved in y
     new east edge.                                          and west pins keep rev B's shapes              (make compact-pins)
                                                             (specification 13.5).
+M1  The gate's read threshold kept run             serious  A one bit must settle above 90% by 8.26 ns     allowed read time of 8.828 ns in
+    sram_whole_period's 11.7 ns, which rests on             plus the smallest routed read-path slack at ss sim/sram_read/gate.sh, its terms
+    7.2 ns of estimated rule logic, so a macro              of run r30, less the lane multiplexer's delay  from make timing-reads (run
+    reading in 9.5 ns would pass the gate and fail          at ss (specification 14.3).                    sram_gate, section 3)
+    setup after the lane multiplexer.
+M2  sram_1rw1r_32_256_8_sky130's views cannot      serious  An integration check comes first: layer names, make macro-check, which passes on
+    serve the flow: layers named m3 and m4,                 supplies reached by the grid, and the          the current macro and fails this
+    supplies as 0.38 um met4 stripes that no via4           Liberty's pins equal to the LEF's and the      candidate (run sram_gate, section 2)
+    lands on, and a wmask1 in the Liberty alone.            Verilog's (specification 14.3).
+M3  The lane select drafted as registered with the serious  The select is a core_clk flop loaded from      open: no derivative is built in this
+    lookup address in cycle A was a half-cycle              hits[1:0] at the rising edge that ends cycle   job; its timing and bench will cover
+    path (about 6.3 ns for 10.6 ns).                        A, only on a lookup, a whole cycle to the      it
+                                                            sequencer, with section 4.2's assertion
+                                                            extended to it (specification 14.2).
+M4  The gate never wrote a byte lane, which every  serious  The park schedule writes lane 0 and lane 3     park0 and park3 decks of run
+    AHB write of a 32-bit table does.                       with the other lanes held by the mask against  sram_gate, all 32 bits judged at the
+                                                            opposite data, and both ports read all 32 bits cells and on both ports
+                                                            back (specification 14.3).
+M5  The pass rule dropped the precharge margin, so serious  The high pulse derived from the precharge's    precharge column of run sram_gate
+    a precharge ending just inside 13.333 ns would          own end must fit the port clock's high pulse   against 12.999 ns from make
+    pass with a pulse width that the pin cannot             at the pin at ss (specification 14.3).         timing-reads
+    give.
 === ============================================== ======== ============================================== ====================================
