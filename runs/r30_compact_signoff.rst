@@ -130,9 +130,11 @@ scan flops, chains                 9,697, 4 x 2,422-2,425    2,089, 4 x 520-523 
 
 Setup fell by 0.068 ns. Rev B's worst edge-triggered path was the register
 file's read of a configuration word (``cfg_addr[4]`` to ``rdata[28]``); the
-derivative's is the enable of SRAM 0's port 0 clock flop from the register
-block (+0.557 ns), and its read of a configuration word comes next (+0.574 ns
-at ``rdata[25]``). The cause was not traced further than the endpoint.
+derivative's is the enable of SRAM 0's port 0 clock flop (+0.557 ns), and
+its read of a configuration word comes next (+0.574 ns at ``rdata[25]``).
+The cause was not traced further than the endpoint here. Run r31 traced it:
+the path starts in the combiner (``port0_read_wait[0]``), not in the
+register block as this record first said.
 
 The port registers spread more because the west and east bands hold 20 um of
 rows beside their pins, and their registers sit on light leaves that the
