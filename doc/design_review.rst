@@ -196,4 +196,26 @@ M5  The pass rule dropped the precharge margin, so serious  The high pulse deriv
     a precharge ending just inside 13.333 ns would          own end must fit the port clock's high pulse   against 12.999 ns from make
     pass with a pulse width that the pin cannot             at the pin at ss (specification 14.3).         timing-reads
     give.
+S1  A read derate fitted at a pin-load bound      serious  The late derate is fitted at the smallest      make sram32-loads on the routed
+    under-reports the read on lighter pins: the             routed read-pin load so that no pin of either  parasitics, which fails on a bad
+    Liberty's delay grows 5.6 ps per fF while the           port is charged less than port 1's slowest     input; trig_sram32's sign-off
+    decks' settling is set by the sense enable, so          settling at ss plus 0.3 ns, every read pin is
+    a 4 fF pin showed about 0.75 ns of slack that           held within about 2 fF of the lightest, and
+    does not exist.                                         sign-off takes no annotated delay
+                                                            (specification 15.6).
+S2  The port 0 read-back had no budget and missed  serious  Port 0 gets the same AND-OR with a one-hot     trig_sram32's port 0 read paths in
+    by 0.2 to 0.7 ns with a mux4.                           select from the held address bits, and its     sign-off; the register test's
+                                                            data are taken one cycle later behind one more read-backs; assertion sram_read_edge
+                                                            wait state, with the park one cycle later
+                                                            (specification 15.4).
+S3  A22o and or2 across pins 150 um apart cost     minor    A nand2 at each read pin into a nand4 for the  lane gate delay at ss in make
+    about 1.0 ns against the 0.6 ns budget, and             bit, each pin driving one gate input over a    sram32-trial and in sign-off's
+    a read buffer at the pin contradicted one gate          short wire (specification 15.4).               timing
+    input a pin.
+S4  Rev B's outline lengthens the path from        minor    About 0.2 ns in the port 1 budget              port 1 read-path slack at placement
+    column A by about 145 um.                               (specification 15.4).                          (make sram32-trial) and in
+                                                                                                           sign-off
+S5  The tt and ff decks came after the routed      minor    They run first, at the gate's 6.89 fF          tt and ff decks of run r32 (sim/
+    loads, though the previous-word fault first             (specification 15.6).                          sram_read/gate.sh)
+    showed at tt in rev A.
 === ============================================== ======== ============================================== ====================================

@@ -291,3 +291,24 @@ it back over AHB. The clocks, resets, cross-trigger, duty cycle and timing
 budgets are those of sections 5 to 8. The metal revision field reads 1 in the
 derivative's base layers, and a metal-only change of the derivative raises it
 to 2.
+
+12. Memory derivative
+=====================
+
+The memory derivative (Sabang-TRIG specification, section 15) is a fourth
+hard block, ``trig_top`` of its own build, for the full-size slot. It has the
+compact derivative's function, and its six combiner macros are
+``sky130_sram_1kbyte_1rw1r_32x256_8`` in place of
+``sky130_sram_1kbyte_1rw1r_8x1024_8``. REVISION reads 0x010C_100D
+(interface specification, section 11). Its outline, pins, pin order, grid
+and supply pins are rev B's, so it abuts the decoder and the capture writer
+exactly as rev B does. Its views are those of section 2 under
+``build/trig_sram32/``, made by ``make sram32``, and the merged GDS holds the
+32x256 macro's layout from the kit.
+
+The clocks, resets, cross-trigger, duty cycle and timing budgets are those
+of sections 5 to 8. The macro's read at ss is charged in the timing views
+by a late derate on its typical Liberty, as for the other levels, with the
+figure and its reason in the level's constraints. Each macro is counted at
+5 mW in the drop analysis.
+

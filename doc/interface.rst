@@ -342,7 +342,8 @@ Address             Register        Type Contents
 0x0000              ID              RO   0x5452_4947
 0x0004              REVISION        RO   [7:0] 0x0A for rev A, [15:8] number of masked comparators, [23:16] 12,
                                          [31:24] metal revision: 0 in the base layers, 1 with FIRST (5.8);
-                                         the compact derivative reads [7:0] 0x0C and [31:24] 1 (section 10)
+                                         the compact derivative reads [7:0] 0x0C and [31:24] 1 (section 10),
+                                         the memory derivative [7:0] 0x0D and [31:24] 1 (section 11)
 0x0008              CTRL            RW   [0] ARM, [1] DEFAULT_KEEP, reset value 0x2
 0x0010              STATUS          RO   [3:0] STATE, [4] ARMED, [5] TRIGGERED, [7:6] cross-trigger latches
 0x0020 + 4k         COUNTER k       RO   counter k, k = 0 to 3
@@ -495,3 +496,20 @@ after the write edge, where rev A and rev B take them at the edge. The bridge
 holds the data for the whole transfer, so a write reads back the value
 written, as in rev B. Configuration is written only while disarmed, as in
 every revision.
+
+11. Memory derivative
+=====================
+
+The memory derivative is the compact derivative's function with another
+combiner macro, ``sky130_sram_1kbyte_1rw1r_32x256_8``, in rev B's outline.
+Its ports, stream timing, latency, decision bits and registers are those of
+the compact derivative, and REVISION reads 0x010C_100D: [7:0] 0x0D, [15:8]
+16 masked comparators, [23:16] 12 and [31:24] 1. The metal revision is 1 in
+the derivative's base layers and is raised by one with each metal-only
+change of its base.
+
+A group's 1,024 table entries keep their AHB addresses, one 8-bit entry per
+32-bit word. A read of an SRAM window takes one more wait state than in the
+other revisions, which stays inside the range of section 6.1. Configuration
+and the tables are written only while disarmed, as in every revision.
+
