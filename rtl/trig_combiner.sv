@@ -102,10 +102,14 @@ module trig_combiner
                        & ~{NUM_GROUPS{ports_in_reset}};
   assign port0_request = port0_select | port0_park | {NUM_GROUPS{ports_in_reset}};
 
+  // The registers keep their power-up values until rst_n falls, two edges
+  // after the reset pin, so the rules are also off while the top's
+  // asynchronously asserted reset is low.
+
   // A request in two cycles in a row would merge two pulses into one high
   // phase and lose the second access.
   port1_spaced : assert property (
-    @(posedge clk) disable iff (!rst_n || test_enable)
+    @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n || test_enable)
     port1_request_q && !$past(ports_in_reset) |-> !port1_request
   ) else $error("port 1 clock requested in two cycles in a row");
 
@@ -113,17 +117,17 @@ module trig_combiner
   // edges after the one that ends the lookup cycle, and the macro holds them
   // until its next rising clock edge.
   port1_held : assert property (
-    @(posedge clk) disable iff (!rst_n || test_enable)
+    @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n || test_enable)
     addr_eval || event_eval |-> !port1_request
   ) else $error("port 1 clocked before its data were taken");
 
   port1_data_stable : assert property (
-    @(posedge clk) disable iff (!rst_n || test_enable)
+    @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n || test_enable)
     event_eval |-> $stable(lookup_data)
   ) else $error("port 1 read data changed in the cycle before the decision edge");
 
   port1_disarmed : assert property (
-    @(posedge clk) disable iff (!rst_n || test_enable)
+    @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n || test_enable)
     $past(port1_park_next, 2) && !$past(lookup) |-> $past(port1_request) && !port1_selected
   ) else $error("port 1 left selected after disarming");
 
@@ -134,17 +138,17 @@ module trig_combiner
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_port0_rules
     port0_spaced : assert property (
-      @(posedge clk) disable iff (!rst_n || test_enable)
+      @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n || test_enable)
       port0_request_q[g] && !$past(ports_in_reset) |-> !port0_request[g]
     ) else $error("port 0 clock requested in two cycles in a row");
 
     port0_free : assert property (
-      @(posedge clk) disable iff (!rst_n || test_enable)
+      @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n || test_enable)
       port0_select[g] |-> !port0_selected[g]
     ) else $error("port 0 accessed before its last access was parked");
 
     port0_parked : assert property (
-      @(posedge clk) disable iff (!rst_n || test_enable)
+      @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n || test_enable)
       $past(port0_select[g], 3) |-> port0_request[g] && !port0_select[g]
     ) else $error("port 0 not parked in the cycle after its data were taken");
 
@@ -156,7 +160,7 @@ module trig_combiner
     // A port 0 write must never meet port 1 selected, whose access device
     // would hold the cell against the write.
     write_apart : assert property (
-      @(posedge clk) disable iff (!rst_n || test_enable)
+      @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n || test_enable)
       port0_select[g] && port0_write |-> !port1_selected
     ) else $error("port 0 write while port 1 is selected");
   end

@@ -115,8 +115,11 @@ module trig_regfile
   // An SRAM write also pulses cfg_write, which no unit decodes in a window.
   assign finish = (decode & refused) | register_read | cfg_write | sram_read;
 
+  // The registers keep their power-up values until rst_n falls, two edges
+  // after the reset pin, so the checks are also off while the top's
+  // asynchronously asserted reset is low.
   transfer_alone : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n)
     request |-> !(decode || cfg_write || (|sram_select) || sram_wait || sram_read || done)
   ) else $error("register request while a transfer is in progress");
 
@@ -134,7 +137,7 @@ module trig_regfile
   // The port 0 read data are timed as a two-cycle path from the port clock's
   // falling edge, so the result may take them only at that second edge.
   sram_read_edge : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !trig_top.rst_async_n)
     sram_read |-> $past(|sram_select, 2) && $stable(entry_rdata)
   ) else $error("port 0 read data taken off their edge or not held");
 
