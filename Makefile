@@ -23,8 +23,8 @@ RESULTS_DIR := $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 # ------------------------------------------------------------------------------
 
 RTL_FILES   := rtl/trig_pkg.sv $(filter-out rtl/trig_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES   := $(wildcard constraints/*.sdc)
-SRAM        := sky130_sram_1kbyte_1rw1r_8x1024_8
+SDC_FILES   := $(wildcard $(SDC_DIR)/*.sdc)
+SRAM        := $(SRAM_MACRO)
 SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export TECH_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -32,7 +32,7 @@ export SC_LEF        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
 FLOORPLAN_SCRIPTS := flow/frozen_floorplan.tcl flow/outline.tcl flow/floorplan.tcl flow/pre_floorplan.tcl \
                      flow/scan_replace.tcl flow/sram_port_hold.tcl flow/metal_revision_hold.tcl flow/tapcell.tcl \
-                     flow/pdn.tcl flow/supply_pins.tcl
+                     flow/pdn.tcl flow/supply_pins.tcl flow/lane_gates.tcl
 PLACE_SCRIPTS     := flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/place_repair.tcl \
                      flow/channel_release.tcl
 CTS_SCRIPTS       := flow/pre_cts.tcl flow/tie_padding.tcl flow/sram_port_cells.tcl flow/sram_pins.tcl \
@@ -54,6 +54,20 @@ text_stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
                sum=$$(echo '$(2)' | sha1sum); \
                [ -f $$file ] && [ "$$(cat $$file)" = "$$sum" ] || echo "$$sum" > $$file; \
                echo $$file)
+
+# The same for the values of flow settings, so that a value given on make's
+# command line or in the environment in place of config.mk's reruns the
+# stages that read it. Each stage names the settings that change its result.
+settings_stamp = $(call text_stamp,$(1)_settings,$(foreach name,$(2),$(name)=$($(name))))
+
+FLOORPLAN_SETTINGS := REVISION SRAM_MACRO SDC_DIR FLOORPLAN_TABLE STRAP_OFFSET UTILIZATION_TARGET METAL_REVISION \
+                      MACRO_PLACE_HALO EDGE_CHANNEL CENTRE_CHANNEL CHANNEL_DENSITY REPAIR_GROWTH
+PLACE_SETTINGS     := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW SLEW_MARGIN CAP_MARGIN \
+                      SCAN_CHAINS SPARE_REACH
+CTS_SETTINGS       := CTS_SINK_CLUSTER CTS_BUFFER_CELLS HCLK_BALANCE_NS CLOCK_DELAY_CELL HOLD_SLACK_MARGIN \
+                      SLEW_MARGIN CAP_MARGIN
+GRT_SETTINGS       := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_SETTINGS       := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW
 
 include tools/trig.mk
 include eco/revb.mk
@@ -106,7 +120,8 @@ $(BUILD_DIR)/synth.v: $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIP
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 $(RESULTS_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) $(FLOORPLAN_DEF) \
-    $(call stamp,floorplan,flow/config.mk $(SDC_FILES) $(FLOORPLAN_SCRIPTS) tools/trig.mk)
+    $(call stamp,floorplan,flow/config.mk $(SDC_FILES) $(FLOORPLAN_SCRIPTS) tools/trig.mk) \
+    $(call settings_stamp,floorplan,$(FLOORPLAN_SETTINGS))
 	mkdir -p $(RESULTS_DIR)
 	cp $(BUILD_DIR)/synth.v $(RESULTS_DIR)/1_2_yosys.v
 	echo "source $(SDC_FILE)" > $(RESULTS_DIR)/1_2_yosys.sdc
@@ -123,7 +138,8 @@ $(REVA_FLOORPLAN): $(PROJECT_DIR)/build/trig/results/$(PLATFORM)/$(DESIGN_NICKNA
 
 place: $(BUILD_DIR)/trig_placed.def
 
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(call stamp,place,flow/config.mk $(PLACE_SCRIPTS) tools/trig.mk)
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(call stamp,place,flow/config.mk $(PLACE_SCRIPTS) tools/trig.mk) \
+    $(call settings_stamp,place,$(PLACE_SETTINGS))
 	$(run_flow) do-place
 
 $(BUILD_DIR)/trig_placed.def: $(RESULTS_DIR)/3_place.odb
@@ -136,7 +152,7 @@ $(BUILD_DIR)/trig_placed.def: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb \
-    $(call stamp,cts,flow/config.mk $(SDC_FILES) $(CTS_SCRIPTS) tools/trig.mk)
+    $(call stamp,cts,flow/config.mk $(SDC_FILES) $(CTS_SCRIPTS) tools/trig.mk) $(call settings_stamp,cts,$(CTS_SETTINGS))
 	$(run_flow) do-cts
 
 # ------------------------------------------------------------------------------
@@ -147,7 +163,8 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb \
 # overflow and timing before the detailed route is started.
 grt: $(RESULTS_DIR)/5_1_grt.odb
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(call stamp,grt,flow/config.mk $(ROUTE_SCRIPTS) tools/trig.mk)
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(call stamp,grt,flow/config.mk $(ROUTE_SCRIPTS) tools/trig.mk) \
+    $(call settings_stamp,grt,$(GRT_SETTINGS))
 	$(run_flow) do-5_1_grt
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb
@@ -181,7 +198,7 @@ ECO_SCRIPTS   := flow/timing_eco.tcl flow/route_layers.tcl flow/tie_padding.tcl 
 eco: $(ECO_DIR)/6_final.odb
 
 $(ECO_DIR)/6_1_fill.odb: $(RESULTS_DIR)/6_final.odb \
-    $(call stamp,eco,flow/config.mk $(SDC_FILES) $(ECO_SCRIPTS) tools/trig.mk)
+    $(call stamp,eco,flow/config.mk $(SDC_FILES) $(ECO_SCRIPTS) tools/trig.mk) $(call settings_stamp,eco,$(ECO_SETTINGS))
 	mkdir -p $(ECO_DIR) $(LOG_DIR)
 	rm -f $@
 	LAYOUT=$< ECO_OUT=$@ ECO_WORK=$(ECO_WORK) SLOW_RC_RULES=$(RC_RULES_slow) FAST_RC_RULES=$(RC_RULES_fast) \
@@ -244,7 +261,7 @@ VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
                 $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 views: $(VIEW_FILES)
 
-$(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
+$(VIEW_SDC_DIR)/%.sdc: $(SDC_DIR)/%.sdc
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -262,7 +279,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(ECO_DIR)/6_final.odb flow/write_abstract.tcl
 # The written constraints name the register at the mean clock arrival of this
 # layout, in place of the sign-off helper that finds it.
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ECO_DIR)/6_final.odb $(SDC_FILES) flow/write_mode_sdc.tcl
-	LAYOUT=$< SDC_IN=constraints/trig_$*.sdc SDC_OUT=$@ $(call run_layout_script,flow/write_mode_sdc.tcl) > $(LOG_DIR)/views_$*_sdc.log 2>&1 \
+	LAYOUT=$< SDC_IN=$(SDC_DIR)/trig_$*.sdc SDC_OUT=$@ $(call run_layout_script,flow/write_mode_sdc.tcl) > $(LOG_DIR)/views_$*_sdc.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*_sdc.log; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(ECO_DIR)/6_final.odb
@@ -273,6 +290,13 @@ include eco/metal1.mk
 
 # The compact derivative in its narrower slot
 include eco/compact.mk
+
+# The memory derivative with the 32x256 macro, in rev B's outline
+include eco/sram32.mk
+include eco/sram32_model.mk
+
+# Port rule assertions from an all-ones start
+include eco/assertion_check.mk
 
 # Integration check of the kit's 1 KB dual-port SRAMs
 include eco/macro_check.mk

@@ -18,12 +18,19 @@ export PLATFORM            = sky130hd
 export WORK_HOME           = $(BUILD_DIR)
 
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
-export SDC_FILE            = $(PROJECT_DIR)/constraints/trig_func.sdc
+export SDC_DIR            ?= constraints
+export SDC_FILE            = $(PROJECT_DIR)/$(SDC_DIR)/trig_func.sdc
 
 # Run-time copies of the SRAM views. The LEF gains antenna gate areas, and the
 # Liberty has 0.5 ns in place of the 0.04 ns pin limit that no cell meets.
-export ADDITIONAL_LEFS     = $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
-export ADDITIONAL_LIBS     = $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
+# The memory derivative (REVISION d) has the 32x256 macro.
+ifeq ($(REVISION),d)
+export SRAM_MACRO          = sky130_sram_1kbyte_1rw1r_32x256_8
+else
+export SRAM_MACRO          = sky130_sram_1kbyte_1rw1r_8x1024_8
+endif
+export ADDITIONAL_LEFS     = $(VIEWS_DIR)/$(SRAM_MACRO).lef
+export ADDITIONAL_LIBS     = $(VIEWS_DIR)/$(SRAM_MACRO).lib
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -42,7 +49,9 @@ export FAST_LIB_FILES      = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # without its standard cells, and keeps all of it.
 # The compact derivative (REVISION c) takes its own outline, SRAM places and
 # pins from compact_floorplan.tcl, and its strap offset puts both supplies
-# over the rows of its narrower west and east bands.
+# over the rows of its narrower west and east bands. The memory derivative
+# (REVISION d) keeps rev B's outline, pins and straps, with its own SRAM
+# places from sram32_floorplan.tcl.
 export REVISION           ?= a
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/pre_floorplan.tcl
 export FLOORPLAN_TABLE     = frozen_floorplan.tcl
@@ -60,6 +69,16 @@ export FLOORPLAN_HALO      = 10
 export BAND_LIMITS         = west 60 comparator 60 sequencer 60 east 60
 export EDGE_ROWS           = 20
 export CHAIN_LENGTHS       = 514 530
+else ifeq ($(REVISION),d)
+export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
+export FLOORPLAN_TABLE     = sram32_floorplan.tcl
+export UTILIZATION_TARGET  = 35
+export METAL_REVISION      = 1
+export FLOORPLAN_HALO      = 10
+export BAND_LIMITS         = west 60 comparator 60 sequencer 60 east 60
+export EDGE_ROWS           = 20
+export CHAIN_LENGTHS       = 514 550
+export LANE_GATES_TCL      = $(FLOW_DIR)/lane_gates.tcl
 else
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
 export UTILIZATION_TARGET  = 42
@@ -151,7 +170,7 @@ endif
 # 1.0 ns. Clusters of at most 24 sinks give 833 leaves and a tree of 3.0 to
 # 3.1 ns. At 10 sinks the tree's skew rose to 211 ps and the port registers
 # spread to 321 ps against the 300 ps that the port budgets assume (run r30).
-ifeq ($(REVISION),c)
+ifneq ($(filter c d,$(REVISION)),)
 export CTS_SINK_CLUSTER       = 24
 endif
 export FUNC_SDC               = $(SDC_FILE)
@@ -210,4 +229,4 @@ export ECO_CLOCK_SLEW         = 0.145
 # Finishing
 # ------------------------------------------------------------------------------
 
-export ADDITIONAL_GDS         = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds
+export ADDITIONAL_GDS         = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MACRO).gds

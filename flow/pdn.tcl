@@ -44,5 +44,5 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 # The met5 straps cross each SRAM and drop onto the vertical met4 bars of its
 # vccd1 and vssd1 rings.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
-  -cells sky130_sram_1kbyte_1rw1r_8x1024_8 -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+  -cells $::env(SRAM_MACRO) -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}

@@ -66,6 +66,9 @@ foreach inst [$block getInsts] {
       utl::error FLW 947 "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one read buffer"
     }
     set reader [[lindex $loads 0] getInst]
+
+    # The memory derivative's lane gates were fixed by lane_gates.tcl.
+    if {[$reader getPlacementStatus] eq "FIRM"} continue
     place_at $reader {*}[beside_pin $iterm]
     $reader setDoNotTouch 1
     incr buffers

@@ -10,9 +10,11 @@ import struct
 import sys
 import zlib
 
-SRAM_MASTER = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-SRAM_WIDTH = 455.3
-SRAM_HEIGHT = 446.46
+# SRAM masters of the levels, with their sizes in um
+SRAM_SIZES = {
+    "sky130_sram_1kbyte_1rw1r_8x1024_8": (455.3, 446.46),
+    "sky130_sram_1kbyte_1rw1r_32x256_8": (479.78, 397.5),
+}
 TURNED = {"E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"}
 
 BACKGROUND = (16, 18, 22)
@@ -88,16 +90,17 @@ def read_def(path):
     srams = []
     for entry in section.group(1).split(";"):
         words = entry.split()
-        if len(words) < 3 or words[0] != "-" or words[2] != SRAM_MASTER:
+        if len(words) < 3 or words[0] != "-" or words[2] not in SRAM_SIZES:
             continue
+        sram_width, sram_height = SRAM_SIZES[words[2]]
         place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
         if not place:
             raise Unreadable("SRAM %s is not placed in %s" % (words[1], path))
         x, y, orient = int(place.group(1)) / dbu, int(place.group(2)) / dbu, place.group(3)
-        width, height = (SRAM_HEIGHT, SRAM_WIDTH) if orient in TURNED else (SRAM_WIDTH, SRAM_HEIGHT)
+        width, height = (sram_height, sram_width) if orient in TURNED else (sram_width, sram_height)
         srams.append((words[1], x, y, x + width, y + height))
     if len(srams) != 6:
-        raise Unreadable("%s holds %d SRAMs (%s), expected 6" % (path, len(srams), SRAM_MASTER))
+        raise Unreadable("%s holds %d SRAMs (%s), expected 6" % (path, len(srams), " or ".join(SRAM_SIZES)))
 
     lefts = sorted({round(sram[1], 3) for sram in srams})
     if len(lefts) != 3 or any(sum(1 for s in srams if round(s[1], 3) == left) != 2 for left in lefts):

@@ -19,7 +19,7 @@ PROJECT_DIR = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PDK_ROOT    = os.environ.get("PDK_ROOT", "/opt/pdk")
 CELL_DIR    = os.path.join(PDK_ROOT, "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
 SRAM_MODEL  = os.path.join(PDK_ROOT, "sky130A/libs.ref/sky130_sram_macros/verilog",
-                           "sky130_sram_1kbyte_1rw1r_8x1024_8.v")
+                           os.environ.get("SRAM_MACRO", "sky130_sram_1kbyte_1rw1r_8x1024_8") + ".v")
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "SUM", "COUT", "dout0", "dout1"}
 BUFFERS     = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$")

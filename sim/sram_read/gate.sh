@@ -4,10 +4,11 @@
 # ==============================================================================
 # Each job is one macro, one corner and one deck of gate_decks.py, on the
 # macro's reduced extracted netlist, one core each. A job is named
-# MACRO_PROCESS_DECK: MACRO 8x1024 (the current macro) or 32x256
-# (sky130_sram_1kbyte_1rw1r_32x256_8); PROCESS ss, tt or ff; DECK lookups,
-# selected, park0 or park3 (the park schedule writing lane 0 or 3; the
-# 8x1024 has one lane). Without names, every deck of both macros runs at ss.
+# MACRO_PROCESS_DECK or MACRO_PROCESS_DECK_LOAD: MACRO 8x1024 (the current
+# macro) or 32x256 (sky130_sram_1kbyte_1rw1r_32x256_8); PROCESS ss, tt or ff;
+# DECK lookups, selected, park0 or park3 (the park schedule writing lane 0 or
+# 3; the 8x1024 has one lane); LOAD the capacitance on each read pin in fF,
+# 6.89 if not given. Without names, every deck of both macros runs at ss.
 # --measure only measures earlier runs again, and --report only writes the
 # table from earlier logs.
 set -euo pipefail
@@ -58,8 +59,8 @@ allowed() {
 }
 
 decks() {
-    local job=$1 key process deck lane vsupply
-    IFS=_ read -r key process deck <<< "$job"
+    local job=$1 key process deck load lane vsupply
+    IFS=_ read -r key process deck load <<< "$job"
     lane=0
     case $deck in
         park0) deck=park ;;
@@ -80,8 +81,8 @@ corner_supply() {
 }
 
 run_job() {
-    local job=$1 key process deck vsupply temperature folder a b
-    IFS=_ read -r key process deck <<< "$job"
+    local job=$1 key process deck load vsupply temperature folder a b
+    IFS=_ read -r key process deck load <<< "$job"
     vsupply=$(corner_supply "$process")
     case $process in
         ss) temperature=100 ;;
@@ -97,6 +98,7 @@ run_job() {
 * the macro is in array.spice
 .temp $temperature
 .param vsupply = $vsupply
+.param cload = ${load:-6.89}f
 END
     python3 "$here/reduce_extracted.py" "$build/extract_$key/macro_flat.spice" "$folder" \
         "$vsupply" 42,85,21,106 "$b,$a,$b,$a" "$b" 173 341 "${macro_name[$key]}" \

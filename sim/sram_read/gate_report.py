@@ -92,7 +92,7 @@ def main():
     table.append(f"{'job':22} {'access':10} {'precharge':>10} {'min pulse':>10} {'read 50%':>9} "
                  f"{'settle 90%':>10} {'margin':>8}  wrong bits")
     for job in jobs:
-        key, process, _ = job.split("_")
+        key, process = job.split("_")[:2]
         supply = SUPPLY[process]
         try:
             names = [line.split()[2] if line.startswith("meas tran") else line.split()[1]

@@ -17,14 +17,14 @@ Other-memory gate: port clock read and write cases of a 1 KB dual-port macro, re
 
 .param period = 13.333n
 .param ramp   = 0.1n
-.param cload  = 6.89f
 
 vvccd1 vccd1 0 {vsupply}
 
 * ------------------------------------------------------------------------------
 * Output loads
 * ------------------------------------------------------------------------------
-* One capacitor on each read data pin, written by gate_decks.py (loads.spice)
+* One capacitor of cload (corner.spice) on each read data pin, written by
+* gate_decks.py (loads.spice)
 .include loads.spice
 
 * ------------------------------------------------------------------------------
