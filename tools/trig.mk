@@ -44,7 +44,7 @@ run_layout_script = $(LAYOUT_TOOL) -no_init -threads $(TOOL_THREADS) -exit $(1)
 # is to be balanced, with no useful skew. Left free it picks buffers and
 # inverters from the libraries; CTS_BUFFER_CELLS (flow/config.mk), where set,
 # names the cells it builds with.
-export CTS_ARGS = -max_skew 0.15$(if $(strip $(CTS_BUFFER_CELLS)), -buf_list {$(strip $(CTS_BUFFER_CELLS))})$(if $(strip $(CTS_SINK_CLUSTER)), -sink_clustering_size $(strip $(CTS_SINK_CLUSTER)))
+export CTS_ARGS = -max_skew 0.15$(if $(strip $(CTS_BUFFER_CELLS)), -buf_list {$(strip $(CTS_BUFFER_CELLS))})$(if $(strip $(CTS_SINK_CLUSTER)), -sink_clustering_size $(strip $(CTS_SINK_CLUSTER)))$(if $(strip $(CTS_CLUSTER_DIAMETER)), -sink_clustering_max_diameter $(strip $(CTS_CLUSTER_DIAMETER)))
 
 # The routed ECO's repairs move no unchanged cell, which keeps them off the
 # clock tree, and hold repair pads no end that meets its margin.
