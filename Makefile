@@ -64,7 +64,7 @@ FLOORPLAN_SETTINGS := REVISION SRAM_MACRO SDC_DIR FLOORPLAN_TABLE STRAP_OFFSET U
                       MACRO_PLACE_HALO EDGE_CHANNEL CENTRE_CHANNEL CHANNEL_DENSITY REPAIR_GROWTH
 PLACE_SETTINGS     := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW SLEW_MARGIN CAP_MARGIN \
                       SCAN_CHAINS SPARE_REACH
-CTS_SETTINGS       := CTS_SINK_CLUSTER CTS_BUFFER_CELLS HCLK_BALANCE_NS CLOCK_DELAY_CELL HOLD_SLACK_MARGIN \
+CTS_SETTINGS       := CTS_SINK_CLUSTER CTS_CLUSTER_DIAMETER CTS_BUFFER_CELLS HCLK_BALANCE_NS CLOCK_DELAY_CELL HOLD_SLACK_MARGIN \
                       SLEW_MARGIN CAP_MARGIN
 GRT_SETTINGS       := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ECO_SETTINGS       := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW
@@ -73,12 +73,13 @@ include tools/trig.mk
 include eco/revb.mk
 
 # The hand-off views of both revisions, of their metal revision 1 and of the
-# compact derivative
+# compact and memory derivatives
 .DEFAULT_GOAL := all
 all: route gds views image
 	$(MAKE) --no-print-directory revb-route
 	$(MAKE) --no-print-directory metal1
 	$(MAKE) --no-print-directory compact
+	$(MAKE) --no-print-directory sram32
 
 .PHONY: all synth floorplan place cts grt route eco eco-margin gds views image check-floorplan utilization clock-report tree-cells clock-check equiv early ci signoff clean
 
@@ -439,7 +440,7 @@ xcheck:
 
 # The checks of the function, then the flow through placement with its own
 # checks, equivalence, the scan shift and the early sign-off on the placed DEF,
-# and the compact derivative's placement with its floorplan check.
+# and the compact and memory derivatives' placements with their own checks.
 function:
 	signoff run signoff/trig.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function -j $(NUM_CORES)
@@ -449,6 +450,7 @@ ci: function
 	$(MAKE) place check-placed check-floorplan equiv scan-check xcheck
 	signoff run signoff/trig.toml --early $(BUILD_DIR)/trig_placed.def --out build/signoff/ci_early -j $(NUM_CORES)
 	$(MAKE) --no-print-directory compact-ci
+	$(MAKE) --no-print-directory sram32-ci
 	$(MAKE) --no-print-directory macro-check
 
 # ------------------------------------------------------------------------------
@@ -457,7 +459,7 @@ ci: function
 
 # Every stage to GDS and the hand-off views, the sign-off command on the
 # result, then the project's own checks on the same layout, for rev A, rev B,
-# metal revision 1 of each and the compact derivative. The feed points of
+# metal revision 1 of each and the compact and memory derivatives. The feed points of
 # the drop analysis are written again from the routed DEF, and a change of
 # them shows as a change of signoff/trig_power.toml. Each step runs even when
 # an earlier one fails, and the target fails if any did.
@@ -473,6 +475,7 @@ signoff: route gds views image
 	$(MAKE) --no-print-directory metal1-signoff-a || status=1; \
 	$(MAKE) --no-print-directory metal1-signoff-b || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	$(MAKE) --no-print-directory sram32-signoff || status=1; \
 	exit $$status
 
 clean:

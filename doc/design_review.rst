@@ -183,11 +183,11 @@ M2  sram_1rw1r_32_256_8_sky130's views cannot      serious  An integration check
     serve the flow: layers named m3 and m4,                 supplies reached by the grid, and the          the current macro and fails this
     supplies as 0.38 um met4 stripes that no via4           Liberty's pins equal to the LEF's and the      candidate (run sram_gate, section 2)
     lands on, and a wmask1 in the Liberty alone.            Verilog's (specification 14.3).
-M3  The lane select drafted as registered with the serious  The select is a core_clk flop loaded from      open: no derivative is built in this
-    lookup address in cycle A was a half-cycle              hits[1:0] at the rising edge that ends cycle   job; its timing and bench will cover
-    path (about 6.3 ns for 10.6 ns).                        A, only on a lookup, a whole cycle to the      it
-                                                            sequencer, with section 4.2's assertion
-                                                            extended to it (specification 14.2).
+M3  The lane select drafted as registered with the serious  The select is a core_clk flop loaded from      trig_sram32 (run r32): port1_lane
+    lookup address in cycle A was a half-cycle              hits[1:0] at the rising edge that ends cycle   flops timed from core_clk in
+    path (about 6.3 ns for 10.6 ns).                        A, only on a lookup, a whole cycle to the      sign-off, assertion port1_lane_held,
+                                                            sequencer, with section 4.2's assertion        mutant 7 (port1_lane inverted)
+                                                            extended to it (specification 14.2).           caught
 M4  The gate never wrote a byte lane, which every  serious  The park schedule writes lane 0 and lane 3     park0 and park3 decks of run
     AHB write of a 32-bit table does.                       with the other lanes held by the mask against  sram_gate, all 32 bits judged at the
                                                             opposite data, and both ports read all 32 bits cells and on both ports

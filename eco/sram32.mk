@@ -2,7 +2,7 @@
 # sram32.mk    Memory derivative: sources, trial, layout and checks
 # ==============================================================================
 
-.PHONY: sram32-src sram32-function sram32-route sram32 sram32-trial sram32-ci sram32-checks sram32-signoff sram32-loads sram32-read-paths
+.PHONY: sram32-src sram32-function sram32-route sram32 sram32-trial sram32-ci sram32-checks sram32-signoff sram32-loads sram32-read-paths sram32-cfg-word sram32-cfg-phase sram32-timing
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -92,8 +92,22 @@ sram32-ci: sram32-src
 	signoff run signoff/trig_sram32.toml --early $(SRAM32_BUILD)/trig_placed.def \
 	  --out build/signoff/sram32_ci_early -j $(NUM_CORES)
 
+# The configuration latches' benches of the compact derivative, on this
+# level's sources, which the memory patch leaves as they are. The compact
+# targets run with this level's folders and its sources held as built.
+sram32_latch_make = $(MAKE) --no-print-directory REVISION=d COMPACT_DIR=$(SRAM32_DIR) COMPACT_BUILD=$(SRAM32_BUILD) \
+                      COMPACT_INPUTS="$(SRAM32_INPUTS)" \
+                      -o $(SRAM32_DIR)/src/design.json
+
+sram32-cfg-word: sram32-src
+	$(sram32_latch_make) compact-cfg-word
+
+sram32-cfg-phase: sram32-src
+	$(sram32_latch_make) compact-cfg-phase
+
 # The project's own checks on the derivative, as on the compact derivative,
-# with the macro model's check in place of the 8x1024 model's
+# with the macro model's check in place of the 8x1024 model's. Its pins are
+# frozen against rev B's in sign-off, as rev B's are against rev A's.
 sram32-checks: sram32-route
 	status=0; \
 	$(sram32_make) -o $(SRAM32_BUILD)/final.def clock-check SIGNOFF_PARASITICS=$(PROJECT_DIR)/build/signoff/trig_sram32/parasitics || status=1; \
@@ -101,6 +115,9 @@ sram32-checks: sram32-route
 	$(sram32_make) scan-check NETLIST=$(SRAM32_BUILD)/views/$(DESIGN_NAME).v || status=1; \
 	$(sram32_make) -o $(SRAM32_BUILD)/final.def utilization || status=1; \
 	$(MAKE) --no-print-directory sram32-model-check || status=1; \
+	$(MAKE) --no-print-directory sram32-cfg-word || status=1; \
+	$(MAKE) --no-print-directory sram32-cfg-phase || status=1; \
+	$(MAKE) --no-print-directory sram32-loads || status=1; \
 	exit $$status
 
 sram32-signoff: sram32-route
@@ -154,3 +171,30 @@ sram32-read-paths:
 	  SRAM_MACRO=$(SRAM32_MACRO) $(call run_layout_script,flow/read_paths_placed.tcl) \
 	  > $(SRAM32_BUILD)/logs/read_paths.log 2>&1 || { tail -20 $(SRAM32_BUILD)/logs/read_paths.log; exit 1; }
 	grep -E "^read port" $(SRAM32_BUILD)/logs/read_paths.log
+
+# ------------------------------------------------------------------------------
+# Timing reports
+# ------------------------------------------------------------------------------
+
+# The latches' borrowing and margins at ss and their hold at ff, with the
+# edge-triggered endpoints beside them, on the parasitics of the derivative's
+# last sign-off run (latch_timing.tcl, as make timing-latches does for the
+# compact derivative)
+SRAM32_TIMING_DIR := $(PROJECT_DIR)/build/sram32_timing
+define sram32_timing_session
+	LAYOUT=$(SRAM32_BUILD)/final.def SPEF=$(PROJECT_DIR)/build/signoff/trig_sram32/parasitics/$(2).spef \
+	  TIMING_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$(2).lib $(SRAM_DIR)/lib/$(SRAM32_MACRO)_TT_1p8V_25C.lib" \
+	  TIMING_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM32_MACRO).lef" \
+	  TIMING_SDC=$(PROJECT_DIR)/$(SRAM32_DIR)/src/constraints/trig_func.sdc REPORT_DIR=$(SRAM32_TIMING_DIR) \
+	  TIMING_LABEL=sram32_$(firstword $(subst _, ,$(2))) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(1).tcl \
+	  > $(SRAM32_TIMING_DIR)/sram32_$(firstword $(subst _, ,$(2))).$(1).log 2>&1 || status=1; \
+	grep -vE '^\[(INFO|WARNING)' $(SRAM32_TIMING_DIR)/sram32_$(firstword $(subst _, ,$(2))).$(1).log
+endef
+
+sram32-timing: sram32-src
+	mkdir -p $(SRAM32_TIMING_DIR)
+	status=0; \
+	$(call sram32_timing_session,latch_timing,ss_100C_1v60); \
+	$(call sram32_timing_session,latch_timing,ff_n40C_1v95); \
+	exit $$status

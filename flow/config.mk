@@ -173,6 +173,17 @@ endif
 ifneq ($(filter c d,$(REVISION)),)
 export CTS_SINK_CLUSTER       = 24
 endif
+# In the memory derivative the tree builder hung SRAM 5's port 0 clock
+# inverter, in the north channel above column C, on a leaf buffer in the
+# column's centre channel 500 um away, and cts_repair.tcl then moved it to
+# that buffer's input net in the sequencer band. The routed ECO split that
+# net, its new driver was pushed out of the macro to the north channel, and
+# the east band's port registers, behind the same net, arrived 0.516 ns after
+# the mean (limit 0.5; run r32). Clusters of at most 100 um keep each leaf
+# beside its sinks.
+ifeq ($(REVISION),d)
+export CTS_CLUSTER_DIAMETER   = 100
+endif
 export FUNC_SDC               = $(SDC_FILE)
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl

@@ -99,3 +99,23 @@ trig_revb_metal1,setup_slack_ns,0.624725
 trig_revb_metal1,synth_cells,29909
 trig_revb_metal1,timed_endpoints,42876
 trig_revb_metal1,wire_length_um,3.0213e+06
+trig_sram32,bench_busy_end_ns,399750
+trig_sram32,bench_busy_start_ns,350365
+trig_sram32,bench_cycles,31769
+trig_sram32,bench_cycles_per_decision,3
+trig_sram32,bench_latency_cycles,14
+trig_sram32,bench_words_per_cycle,1
+trig_sram32,cell_area_um2,392115
+trig_sram32,core_area_um2,2.31321e+06
+trig_sram32,die_area_um2,2.38357e+06
+trig_sram32,excepted_endpoints,2880
+trig_sram32,exceptions,15
+trig_sram32,hold_slack_ns,0.051414
+trig_sram32,max_delays_ns,13.333
+trig_sram32,multicycles,8
+trig_sram32,period_ns,13.333
+trig_sram32,power_mw,50.4436
+trig_sram32,setup_slack_ns,0
+trig_sram32,synth_cells,32333
+trig_sram32,timed_endpoints,28265
+trig_sram32,wire_length_um,2.82794e+06

@@ -43,6 +43,12 @@ name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/trig_sram32/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = "sim/sram32/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
 
+# Rev B's DEF names the 8x1024 macro, so its LEF is listed too, for the
+# frozen check to read that DEF. No instance of it is in this layout.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef  = "build/trig_revb/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
 # ------------------------------------------------------------------------------
 # Benches
 # ------------------------------------------------------------------------------
