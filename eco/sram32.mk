@@ -2,7 +2,7 @@
 # sram32.mk    Memory derivative: sources, trial, layout and checks
 # ==============================================================================
 
-.PHONY: sram32-src sram32-function sram32-route sram32 sram32-trial sram32-ci sram32-checks sram32-signoff sram32-loads sram32-read-paths sram32-cfg-word sram32-cfg-phase sram32-timing
+.PHONY: sram32-src sram32-function sram32-route sram32 sram32-trial sram32-ci sram32-checks sram32-signoff sram32-loads sram32-read-paths sram32-cfg-word sram32-cfg-phase sram32-timing sram32-read-slack
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -185,7 +185,7 @@ define sram32_timing_session
 	LAYOUT=$(SRAM32_BUILD)/final.def SPEF=$(PROJECT_DIR)/build/signoff/trig_sram32/parasitics/$(2).spef \
 	  TIMING_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$(2).lib $(SRAM_DIR)/lib/$(SRAM32_MACRO)_TT_1p8V_25C.lib" \
 	  TIMING_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM32_MACRO).lef" \
-	  TIMING_SDC=$(PROJECT_DIR)/$(SRAM32_DIR)/src/constraints/trig_func.sdc REPORT_DIR=$(SRAM32_TIMING_DIR) \
+	  TIMING_SDC=$(PROJECT_DIR)/$(SRAM32_DIR)/src/constraints/trig_func.sdc REPORT_DIR=$(SRAM32_TIMING_DIR) SRAM_MACRO=$(SRAM32_MACRO) \
 	  TIMING_LABEL=sram32_$(firstword $(subst _, ,$(2))) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(1).tcl \
 	  > $(SRAM32_TIMING_DIR)/sram32_$(firstword $(subst _, ,$(2))).$(1).log 2>&1 || status=1; \
@@ -197,4 +197,11 @@ sram32-timing: sram32-src
 	status=0; \
 	$(call sram32_timing_session,latch_timing,ss_100C_1v60); \
 	$(call sram32_timing_session,latch_timing,ff_n40C_1v95); \
+	exit $$status
+
+# Read-path slack of both ports at ss, on the same parasitics
+sram32-read-slack: sram32-src
+	mkdir -p $(SRAM32_TIMING_DIR)
+	status=0; \
+	$(call sram32_timing_session,read_slack,ss_100C_1v60); \
 	exit $$status
