@@ -10,8 +10,10 @@ Every fault found in the plan's two reviews (R1 to R11, then S1 to S6), while
 the specification was written (O1), in the review of the SRAM port clocks
 after rev A freeze (P1 to P4), in the review of the precharge amendment
 after release 1.1 (Q1 to Q4), in the review of the compact derivative
-after release 1.4 (C1 to C5) and in the review of the other-memory gate
-after release 1.5 (M1 to M5) is listed below, with its fix, now in the
+after release 1.4 (C1 to C5), in the review of the other-memory gate
+after release 1.5 (M1 to M5) and in the review of the memory derivative
+after release 1.5.1 (N1 to N5, whose serious findings that review names S1
+and S2) is listed below, with its fix, now in the
 Sabang-TRIG specification or the interface specification, and the test or run
 that covers it.
 
@@ -196,26 +198,26 @@ M5  The pass rule dropped the precharge margin, so serious  The high pulse deriv
     a precharge ending just inside 13.333 ns would          own end must fit the port clock's high pulse   against 12.999 ns from make
     pass with a pulse width that the pin cannot             at the pin at ss (specification 14.3).         timing-reads
     give.
-S1  A read derate fitted at a pin-load bound      serious  The late derate is fitted at the smallest      make sram32-loads on the routed
+N1  A read derate fitted at a pin-load bound       serious  The late derate is fitted at the smallest      make sram32-loads on the routed
     under-reports the read on lighter pins: the             routed read-pin load so that no pin of either  parasitics, which fails on a bad
     Liberty's delay grows 5.6 ps per fF while the           port is charged less than port 1's slowest     input; trig_sram32's sign-off
     decks' settling is set by the sense enable, so          settling at ss plus 0.3 ns, every read pin is
     a 4 fF pin showed about 0.75 ns of slack that           held within about 2 fF of the lightest, and
     does not exist.                                         sign-off takes no annotated delay
                                                             (specification 15.6).
-S2  The port 0 read-back had no budget and missed  serious  Port 0 gets the same AND-OR with a one-hot     trig_sram32's port 0 read paths in
+N2  The port 0 read-back had no budget and missed  serious  Port 0 gets the same AND-OR with a one-hot     trig_sram32's port 0 read paths in
     by 0.2 to 0.7 ns with a mux4.                           select from the held address bits, and its     sign-off; the register test's
                                                             data are taken one cycle later behind one more read-backs; assertion sram_read_edge
                                                             wait state, with the park one cycle later
                                                             (specification 15.4).
-S3  A22o and or2 across pins 150 um apart cost     minor    A nand2 at each read pin into a nand4 for the  lane gate delay at ss in make
+N3  A22o and or2 across pins 150 um apart cost     minor    A nand2 at each read pin into a nand4 for the  lane gate delay at ss in make
     about 1.0 ns against the 0.6 ns budget, and             bit, each pin driving one gate input over a    sram32-trial and in sign-off's
     a read buffer at the pin contradicted one gate          short wire (specification 15.4).               timing
     input a pin.
-S4  Rev B's outline lengthens the path from        minor    About 0.2 ns in the port 1 budget              port 1 read-path slack at placement
+N4  Rev B's outline lengthens the path from        minor    About 0.2 ns in the port 1 budget              port 1 read-path slack at placement
     column A by about 145 um.                               (specification 15.4).                          (make sram32-trial) and in
                                                                                                            sign-off
-S5  The tt and ff decks came after the routed      minor    They run first, at the gate's 6.89 fF          tt and ff decks of run r32 (sim/
+N5  The tt and ff decks came after the routed      minor    They run first, at the gate's 6.89 fF          tt and ff decks of run r32 (sim/
     loads, though the previous-word fault first             (specification 15.6).                          sram_read/gate.sh)
     showed at tt in rev A.
 === ============================================== ======== ============================================== ====================================

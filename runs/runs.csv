@@ -56,3 +56,8 @@ r29_compact_trials,2aa4b97 trial 2 (latch version in the slot),global route,0.85
 r30_compact_signoff,7fb9f98 derivative with the tree builder's own clusters,sign-off (whole),0.455,0.000,0.104,0,0,378530
 r30_compact_signoff,2aa4b97 with clusters of 10 (not taken),sign-off (whole),0.444,0.000,0.132,0,1,
 r30_compact_signoff,2aa4b97 derivative with clusters of 24,sign-off (whole),0.557,0.000,0.135,0,0,377432
+r32_memory_derivative,41873c1 trial 1 (sequencer band 175.72 um),global route,,,,4347,,
+r32_memory_derivative,41873c1 trial 2 (sequencer band 215.28 um),global route,,,,1876,,
+r32_memory_derivative,41873c1 trial 3 (lane gates fixed before placement),global route,,,,2795,,
+r32_memory_derivative,41873c1 routed with free leaf diameter (not taken),sign-off (whole),,,0.075,0,0,
+r32_memory_derivative,4bd4af0 routed with leaf clusters of 100 um,sign-off (whole),0.704,0.000,0.051,0,0,392115
