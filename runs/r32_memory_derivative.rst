@@ -168,8 +168,14 @@ ran beside it::
    ERROR routing      5 of 6 items passed, 443 s
            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 157 STEP 6614 ;;
 
-The same check alone (``--only routing``, own ``--out``) passed. The
-figures of that run are listed below against the compact derivative's (run
+The same check alone (``--only routing``, own ``--out``) passed, and the
+whole sign-off of the same layout on a clean clone of commit ``4bd4af0``
+(``make sram32-signoff`` after the released levels' ``make signoff``) gave::
+
+   SIGNOFF PASS trig_sram32: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with every own check passing and the same final DEF (SHA-256
+``9cb63132...``). The figures of the recorded run are listed below against the compact derivative's (run
 r30) and rev B's (run r27). Setup at edge-triggered endpoints and the
 latches' figures come from ``make sram32-timing`` and the read paths from
 ``make sram32-read-slack``, both on sign-off's parasitics.
