@@ -267,7 +267,7 @@ $(VIEW_SDC_DIR)/%.sdc: $(SDC_DIR)/%.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_DIR)/6_final.odb \
-    $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES))) flow/write_timing_views.tcl
+    $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES))) flow/write_timing_views.tcl flow/mode_sdc.tcl
 	LAYOUT=$< CORNER=$* RC_RULES=$(RC_RULES_$*) VIEW_SDC=$(VIEW_SDC_DIR)/trig_func.sdc \
 	  LIB_OUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib SPEF_OUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
 	  $(call run_layout_script,flow/write_timing_views.tcl) > $(LOG_DIR)/views_$*.log 2>&1 \
@@ -279,7 +279,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(ECO_DIR)/6_final.odb flow/write_abstract.tcl
 
 # The written constraints name the register at the mean clock arrival of this
 # layout, in place of the sign-off helper that finds it.
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ECO_DIR)/6_final.odb $(SDC_FILES) flow/write_mode_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ECO_DIR)/6_final.odb $(SDC_FILES) flow/write_mode_sdc.tcl flow/mode_sdc.tcl
 	LAYOUT=$< SDC_IN=$(SDC_DIR)/trig_$*.sdc SDC_OUT=$@ $(call run_layout_script,flow/write_mode_sdc.tcl) > $(LOG_DIR)/views_$*_sdc.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*_sdc.log; exit 1; }
 

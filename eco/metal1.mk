@@ -127,13 +127,13 @@ $(METAL1_BUILD_$(1))/views/$(DESIGN_NAME).lef: $(METAL1_BUILD_$(1))/final.odb fl
 	LAYOUT=$$< LEF_OUT=$$@ $$(call run_layout_script,flow/write_abstract.tcl) > $(METAL1_BUILD_$(1))/views_lef.log 2>&1 \
 	  || { tail -20 $(METAL1_BUILD_$(1))/views_lef.log; exit 1; }
 
-$(METAL1_BUILD_$(1))/views/$(DESIGN_NAME)_%.sdc: $(METAL1_BUILD_$(1))/final.odb $(SDC_FILES) flow/write_mode_sdc.tcl
+$(METAL1_BUILD_$(1))/views/$(DESIGN_NAME)_%.sdc: $(METAL1_BUILD_$(1))/final.odb $(SDC_FILES) flow/write_mode_sdc.tcl flow/mode_sdc.tcl
 	mkdir -p $$(@D)
 	LAYOUT=$$< SDC_IN=constraints/trig_$$*.sdc SDC_OUT=$$@ $$(call run_layout_script,flow/write_mode_sdc.tcl) \
 	  > $(METAL1_BUILD_$(1))/views_$$*_sdc.log 2>&1 || { tail -20 $(METAL1_BUILD_$(1))/views_$$*_sdc.log; exit 1; }
 
 $(METAL1_BUILD_$(1))/views/$(DESIGN_NAME)_%.lib $(METAL1_BUILD_$(1))/views/$(DESIGN_NAME)_%.spef: \
-    $(METAL1_BUILD_$(1))/final.odb $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES))) flow/write_timing_views.tcl
+    $(METAL1_BUILD_$(1))/final.odb $(addprefix $(VIEW_SDC_DIR)/,$(notdir $(SDC_FILES))) flow/write_timing_views.tcl flow/mode_sdc.tcl
 	mkdir -p $$(@D)
 	LAYOUT=$$< CORNER=$$* RC_RULES=$$(RC_RULES_$$*) VIEW_SDC=$(VIEW_SDC_DIR)/trig_func.sdc \
 	  LIB_OUT=$(METAL1_BUILD_$(1))/views/$(DESIGN_NAME)_$$*.lib SPEF_OUT=$(METAL1_BUILD_$(1))/views/$(DESIGN_NAME)_$$*.spef \

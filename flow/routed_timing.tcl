@@ -24,11 +24,8 @@ read_spef $::env(SPEF)
 # Constraints
 # ------------------------------------------------------------------------------
 
-# Sign-off holds the scan pins at the mode's constant, which the SDC does only
-# when SIGNOFF_MODE is set.
-set ::env(SIGNOFF_MODE) [string map {trig_ "" .sdc ""} [file tail $::env(TIMING_SDC)]]
-set ::clock_tree_built 1
-source $::env(TIMING_SDC)
+source [file join [file dirname [info script]] mode_sdc.tcl]
+source_mode_sdc $::env(TIMING_SDC)
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
 }

@@ -10,8 +10,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(LAYOUT)
 source $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/setRC.tcl
 
-set ::clock_tree_built 1
-source $::env(SDC_IN)
+source [file join [file dirname [info script]] mode_sdc.tcl]
+source_mode_sdc $::env(SDC_IN)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_sdc $::env(SDC_OUT)

@@ -8,8 +8,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(LAYOUT)
 
-set ::clock_tree_built 1
-source $::env(VIEW_SDC)
+source [file join [file dirname [info script]] mode_sdc.tcl]
+source_mode_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $::env(RC_RULES)
