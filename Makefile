@@ -286,6 +286,15 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ECO_DIR)/6_final.odb $(SDC_FILES) flow/writ
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.v $@
 
+# Each level's mode SDCs and timing models hold scan_en and scan_mode at the
+# mode's constants, as sign-off times them.
+VIEW_LEVELS := trig=build/trig/views trig_revb=build/trig_revb/views trig_metal1=build/metal1_a/views \
+               trig_revb_metal1=build/metal1_b/views trig_compact=build/trig_compact/views \
+               trig_sram32=build/trig_sram32/views
+.PHONY: view-modes
+view-modes:
+	python3 scripts/view_modes.py $(VIEW_LEVELS)
+
 # Metal revision 1 of both revisions, with the views of its layouts
 include eco/metal1.mk
 
@@ -459,7 +468,8 @@ ci: function
 
 # Every stage to GDS and the hand-off views, the sign-off command on the
 # result, then the project's own checks on the same layout, for rev A, rev B,
-# metal revision 1 of each and the compact and memory derivatives. The feed points of
+# metal revision 1 of each and the compact and memory derivatives, and the test
+# pin constants of their views. The feed points of
 # the drop analysis are written again from the routed DEF, and a change of
 # them shows as a change of signoff/trig_power.toml. Each step runs even when
 # an earlier one fails, and the target fails if any did.
@@ -476,6 +486,7 @@ signoff: route gds views image
 	$(MAKE) --no-print-directory metal1-signoff-b || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory sram32-signoff || status=1; \
+	$(MAKE) --no-print-directory view-modes || status=1; \
 	exit $$status
 
 clean:
