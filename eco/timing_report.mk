@@ -2,7 +2,7 @@
 # timing_report.mk    Latch, path, read and pulse reports of routed layouts
 # ==============================================================================
 
-.PHONY: timing-report timing-latches timing-trace timing-reads
+.PHONY: timing-report timing-latches timing-trace timing-reads timing-phases
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -75,4 +75,32 @@ timing-reads:
 	  $(call timing_session,mux_delay,compact_ss,,,ss_100C_1v60); \
 	exit $$status
 
-timing-report: timing-latches timing-trace timing-reads
+timing-report: timing-latches timing-trace timing-reads timing-phases
+
+# ------------------------------------------------------------------------------
+# Duty cycle
+# ------------------------------------------------------------------------------
+
+# Each level's half-cycle paths at ss on its last sign-off run's parasitics:
+# label, DEF, sign-off folder, constraints and SRAM macro
+PHASE_LEVELS = trig:build/trig/final.def:trig:constraints:$(SRAM) \
+               trig_revb:build/trig_revb/final.def:trig_revb:constraints:$(SRAM) \
+               trig_metal1:build/metal1_a/final.def:trig_metal1:constraints:$(SRAM) \
+               trig_revb_metal1:build/metal1_b/final.def:trig_revb_metal1:constraints:$(SRAM) \
+               trig_compact:build/trig_compact/final.def:trig_compact:constraints:$(SRAM) \
+               trig_sram32:build/trig_sram32/final.def:trig_sram32:build/sram32/src/constraints:sky130_sram_1kbyte_1rw1r_32x256_8
+
+timing-phases:
+	mkdir -p $(TIMING_REPORT_DIR)
+	status=0; \
+	for level in $(PHASE_LEVELS); do \
+	  set -- $$(echo $$level | tr : ' '); label=$$1; def=$$2; run=$$3; sdc_dir=$$4; macro=$$5; \
+	  LAYOUT=$(PROJECT_DIR)/$$def SPEF=$(PROJECT_DIR)/build/signoff/$$run/parasitics/ss_100C_1v60.spef \
+	    TIMING_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_DIR)/lib/$${macro}_TT_1p8V_25C.lib" \
+	    TIMING_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$$macro.lef" TIMING_SDC=$(PROJECT_DIR)/$$sdc_dir/trig_func.sdc \
+	    REPORT_DIR=$(TIMING_REPORT_DIR) TIMING_LABEL=$$label \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/phase_slack.tcl \
+	    > $(TIMING_REPORT_DIR)/$$label.phase_slack.log 2>&1 || status=1; \
+	  grep -E "phase|PHASE|FAIL|Error" $(TIMING_REPORT_DIR)/$$label.phase_slack.log; \
+	done; \
+	exit $$status
