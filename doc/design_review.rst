@@ -207,8 +207,8 @@ N1  A read derate fitted at a pin-load bound       serious  The late derate is f
                                                             (specification 15.6).
 N2  The port 0 read-back had no budget and missed  serious  Port 0 gets the same AND-OR with a one-hot     trig_sram32's port 0 read paths in
     by 0.2 to 0.7 ns with a mux4.                           select from the held address bits, and its     sign-off; the register test's
-                                                            data are taken one cycle later behind one more read-backs; assertion sram_read_edge
-                                                            wait state, with the park one cycle later
+                                                            data are taken one more core_clk cycle inside  read-backs; assertion sram_read_edge
+                                                            the transfer, with the park one cycle later
                                                             (specification 15.4).
 N3  A22o and or2 across pins 150 um apart cost     minor    A nand2 at each read pin into a nand4 for the  lane gate delay at ss in make
     about 1.0 ns against the 0.6 ns budget, and             bit, each pin driving one gate input over a    sram32-trial and in sign-off's

@@ -143,7 +143,9 @@ specification, section 7).
 Port           Active           Minimum length Behaviour
 ============== ================ ============== ================================================================
 ``core_rst_n`` low, async       160 ns         asserted asynchronously, released through the block's
-               assertion                       synchronizer, with both clocks running
+               assertion                       synchronizer, with both clocks running. A core reset
+                                               during which ``scan_mode`` changes lasts at least
+                                               160 ns after the change
 ``hresetn``    low, released    160 ns         AHB practice, a transfer is accepted in the first hclk cycle
                on hclk                         after it rises
 ============== ================ ============== ================================================================

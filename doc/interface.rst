@@ -111,7 +111,7 @@ fall between its SOP word and the word that holds byte 19.
 A valid SOP word is taken for evaluation unless a SOP was taken in one of the
 two cycles before it. A SOP that is not taken still ends the previous packet.
 Its own bytes are ignored, and it receives the default decision with the
-spacing bit set. The first SOP after a core reset is always taken.
+spacing bit set. Its decision edge is n + 13, as for a taken packet. The first SOP after a core reset is always taken.
 
 3.4 Window
 ----------
@@ -250,6 +250,7 @@ n - 1, the port register takes it at edge n, the latch is set at edge n + 1, and
 decision edge is n + 2 or later. Each evaluation clears both latches at its
 decision edge, except that a latch set at that same edge stays set. Arming
 clears both latches, and a pulse whose latch edge is the arming edge is lost.
+A pulse whose latch edge is the disarming edge sets the latch.
 Pulses are ignored while disarmed.
 
 5.7 Arming
@@ -371,8 +372,9 @@ of that base (Sabang-TRIG specification, floorplan and clocking, section
 --------------
 
 ``core_rst_n`` is asserted asynchronously and must stay low for at least
-160 ns, which is 12 core_clk and 8 hclk cycles, with both clocks running. If it
-rises before edge r, the core registers leave reset at edge r + 1, and the
+160 ns, which is 12 core_clk and 8 hclk cycles, with both clocks running. A
+core reset during which ``scan_mode`` changes lasts at least 160 ns after the
+change. If it rises before edge r, the core registers leave reset at edge r + 1, and the
 input register first takes a word at edge r + 2 (the word driven after edge
 r + 1). During
 the reset the east outputs and ``xtrig_out`` are 0, and they stay 0 until that
@@ -384,8 +386,8 @@ contents are kept, except a write in flight.
 -------------
 
 ``hresetn`` is released synchronously to hclk and must stay low for at least
-160 ns (8 hclk cycles). While it is low, ``ahb_hreadyout`` is 1 and
-``ahb_hresp`` OKAY. The slave accepts a transfer in the first cycle after it
+160 ns (8 hclk cycles). From the first hclk edge at which it is low until it
+rises, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY. The slave accepts a transfer in the first cycle after it
 rises. The core keeps filtering.
 
 7.3 Resets and transfers
@@ -394,7 +396,10 @@ rises. The core keeps filtering.
 While the core domain is in reset as seen from hclk, every accepted transfer
 completes with ERROR. The hclk side sees the core leave reset at most five
 hclk edges after ``core_rst_n`` rises, and sees it enter reset within the same
-bound after it falls. A transfer in flight when either reset is asserted may or
+bound after it falls. A transfer accepted after ``core_rst_n`` falls completes
+with ERROR and has no effect. A transfer accepted at one of the first five
+hclk edges after ``core_rst_n`` rises may complete with ERROR and no effect.
+One accepted later is performed. A transfer in flight when either reset is asserted may or
 may not have been performed, whatever its response, and is never performed in
 part. The resets may be asserted together or apart, in any order.
 
@@ -404,20 +409,20 @@ part. The resets may be asserted together or apart, in any order.
 The cases below are the ones where two requests meet on one resource, with
 the outcome of each.
 
-==================================================================== =====================================================================================
+==================================================================== ================================================================================================
 Case                                                                 Outcome
-==================================================================== =====================================================================================
+==================================================================== ================================================================================================
 read of COUNTER, TIMER or STATUS while the sequencer updates it      the value held at one core edge, before or after the update (free)
 configuration write while armed                                      ERROR, no effect
 CTRL write while a packet is between its address and decision stages the packet is evaluated only as 5.7 allows
 SRAM write and lookup on one word                                    cannot happen, because SRAM writes need the block disarmed and no lookup is made then
 SRAM read-back and lookup on one word                                both return the stored entry
-configuration write while disarmed and a packet in flight            the comparators may use old or new values (free), and the decision is the default one
+configuration write while disarmed and a packet in flight            the comparators may use old or new values (free), and the packet is evaluated only as 5.7 allows
 CTRL.DEFAULT_KEEP write and a packet                                 the value held just before the packet's decision edge
 cross-trigger pulse at an evaluation's decision edge                 the latch stays set for the next evaluation
 core reset during a transfer                                         7.3
 AHB reset during a transfer                                          7.3
-==================================================================== =====================================================================================
+==================================================================== ================================================================================================
 
 9. Rev B
 ========
@@ -509,7 +514,8 @@ the derivative's base layers and is raised by one with each metal-only
 change of its base.
 
 A group's 1,024 table entries keep their AHB addresses, one 8-bit entry per
-32-bit word. A read of an SRAM window takes one more wait state than in the
-other revisions, which stays inside the range of section 6.1. Configuration
+32-bit word. A read of an SRAM window takes one more core_clk cycle inside the
+transfer than in the other revisions, which stays inside the range of section
+6.1. Configuration
 and the tables are written only while disarmed, as in every revision.
 
