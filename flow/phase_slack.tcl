@@ -18,17 +18,16 @@ if {[llength $port_clocks] != 12} {
 set half [expr {[get_property $core_clock period] / 2.0}]
 
 # A search frees the paths of the one before, so each worst path is kept as
-# its slack and end points.
+# its slack and end points. A latch that borrows shows no slack, so latches
+# are left to the closing-edge margins of latch_timing.tcl.
 proc worst_path {args} {
-  set worst {}
-  foreach path [find_timing_paths -path_delay max {*}$args -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {![llength $worst] || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name [get_property $path startpoint]] \
-        [get_full_name [get_property $path endpoint]]]
-    }
+  foreach path [find_timing_paths -path_delay max {*}$args -group_path_count 100000 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    if {[$path is_latch_check]} { continue }
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
   }
-  return $worst
+  return {}
 }
 
 set sets [dict create \
