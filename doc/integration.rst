@@ -44,8 +44,10 @@ File under ``build/REV/``                   Contents
 =========================================== =====================================================
 
 Each timing model is written in a session that holds its corner alone, from
-constraints without ``set_driving_cell``. The written constraints name the
-register at the mean clock arrival of the block's own layout.
+the functional constraints without ``set_driving_cell``. Both the models and
+the functional SDC hold ``scan_en`` and ``scan_mode`` at 0, as sign-off does,
+so the models have no arcs of the test pins. The written constraints name
+the register at the mean clock arrival of the block's own layout.
 
 3. Pins
 =======
@@ -102,8 +104,11 @@ The block has two clocks, each from its own port. They are listed below.
 ============ ====================== ================== =====================================================
 Clock        Period                 Source             Notes
 ============ ====================== ================== =====================================================
-``core_clk`` 13.333 ns (75 MHz)     chip clock, shared high phase at least 5.9 ns and low phase at least
-                                    by both instances  4.9 ns at the pin (section 5.1)
+``core_clk`` 13.333 ns (75 MHz)     chip clock, shared high phase at least 5.56 ns (rev A and its metal
+                                    by both instances  revision 1) or 5.86 ns (rev B and its metal revision
+                                                       1), low phase at least 4.05 ns (rev A), 4.42 ns
+                                                       (rev A metal revision 1) or 4.68 ns (rev B and its
+                                                       metal revision 1), at the pin (section 5.1)
 ``hclk``     20 ns (50 MHz)         fabric clock       asynchronous to core_clk
 ============ ====================== ================== =====================================================
 
@@ -112,14 +117,41 @@ Clock        Period                 Source             Notes
 
 Each SRAM port clock rises and falls at falling edges of core_clk and stays
 high for one whole period, so the SRAMs' precharge does not rest on
-core_clk's duty cycle. The falling edge still divides two kinds of path,
-and the duty cycle may move it only by their slack at the slow corner (the
-smaller of the two revisions). The paths from the registers to the SRAM
-inputs and the port clock flops have core_clk's high phase, with 0.808 ns of
-slack (rev B, run r27; rev A has 1.108 ns, run r25), so the high phase must
-be at least 5.9 ns. The SRAM read and the rule logic after it have one period
-plus the low phase, with 1.765 ns of slack (run r24; not read again in runs
-r25 and r27), so the low phase must be at least 4.9 ns.
+core_clk's duty cycle. The falling edge still divides two kinds of path. A
+path launched at a rising edge and captured at the falling edge, such as
+those from the registers to the SRAM inputs and the port clock flops, has
+core_clk's high phase. A path launched at the falling edge, such as an SRAM
+read and the rule logic after it, has one period plus the low phase.
+Sign-off times a clock of 50% duty, so each phase may shrink from half the
+period only by the worst slack of its paths at ss 1.60 V 100 C. The limits
+of every level are listed below, each from that level's own sign-off at ss
+in run r33 (``make timing-phases``), rounded up to 10 ps.
+
+================== ============================ ============================ ========== ==========
+Level              High-phase paths, worst      Low-phase paths, worst       High phase Low phase
+                   slack                        slack                        at least   at least
+================== ============================ ============================ ========== ==========
+rev A              +1.108 ns, into SRAM 4's     +2.618 ns, SRAM 3's port 1   5.56 ns    4.05 ns
+                   port 0 clock flop            read into the sequencer
+rev A metal 1      +1.110 ns, as rev A          +2.247 ns, SRAM 3's port 1   5.56 ns    4.42 ns
+                                                read into FIRST
+rev B              +0.808 ns, into SRAM 1's     +1.993 ns, SRAM 2's port 1   5.86 ns    4.68 ns
+                   port 0 clock flop            read into the sequencer
+rev B metal 1      +0.808 ns, as rev B          +1.993 ns, as rev B          5.86 ns    4.68 ns
+compact derivative +0.557 ns, from              +2.334 ns, SRAM 1's port 1   6.11 ns    4.34 ns
+                   ``port0_read_wait[0]`` into  read into the sequencer
+                   SRAM 0's port 0 clock flop
+memory derivative  +1.140 ns, into SRAM 4's     +1.861 ns, SRAM 1's port 1   5.53 ns    4.81 ns
+                   port 0 clock flop            read into the sequencer
+================== ============================ ============================ ========== ==========
+
+The derivatives' configuration latches are open in core_clk's high phase
+and close at its falling edge, at least 1.850 ns (compact derivative) and
+2.094 ns (memory derivative) after their data arrive at ss in run r33, so
+they need a high phase of 4.82 and 4.58 ns and do not bind. Every other
+path, the memory derivative's worst edge-triggered one among them (+0.704
+ns, from ``u_regfile.cfg_addr[9]`` to ``u_regfile.rdata[19]``), runs from
+rising edge to rising edge and does not depend on the duty cycle.
 
 5.2 Distribution
 ----------------
@@ -289,8 +321,11 @@ The configuration words are held in latches (specification, section 13.4).
 They keep their values through both resets and are written only while
 disarmed, as in rev B. They are not on the scan chains, which hold 2,089
 flops in four chains, so the configuration is tested by writing and reading
-it back over AHB. The clocks, resets, cross-trigger, duty cycle and timing
-budgets are those of sections 5 to 8. The metal revision field reads 1 in the
+it back over AHB. The clocks, resets, cross-trigger and timing budgets are
+those of sections 5 to 8. Its core_clk needs a high phase of at least 6.11
+ns and a low phase of at least 4.34 ns at the pin (section 5.1), since its
+worst half-cycle path, from ``port0_read_wait[0]`` into SRAM 0's port 0
+clock flop, has 0.557 ns of slack. The metal revision field reads 1 in the
 derivative's base layers, and a metal-only change of the derivative raises it
 to 2.
 
@@ -308,8 +343,9 @@ exactly as rev B does. Its views are those of section 2 under
 ``build/trig_sram32/``, made by ``make sram32``, and the merged GDS holds the
 32x256 macro's layout from the kit.
 
-The clocks, resets, cross-trigger, duty cycle and timing budgets are those
-of sections 5 to 8. The macro's read at ss is charged in the timing views
+The clocks, resets, cross-trigger and timing budgets are those of sections 5
+to 8. Its core_clk needs a high phase of at least 5.53 ns and a low phase of
+at least 4.81 ns at the pin (section 5.1). The macro's read at ss is charged in the timing views
 by a late derate on its typical Liberty, as for the other levels, with the
 figure and its reason in the level's constraints. Each macro is counted at
 5 mW in the drop analysis.

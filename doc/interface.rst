@@ -111,7 +111,8 @@ fall between its SOP word and the word that holds byte 19.
 A valid SOP word is taken for evaluation unless a SOP was taken in one of the
 two cycles before it. A SOP that is not taken still ends the previous packet.
 Its own bytes are ignored, and it receives the default decision with the
-spacing bit set. Its decision edge is n + 13, as for a taken packet. The first SOP after a core reset is always taken.
+spacing bit set. Its decision edge is n + 13, as for a taken packet. The first
+SOP after a core reset is always taken.
 
 3.4 Window
 ----------
@@ -373,22 +374,22 @@ of that base (Sabang-TRIG specification, floorplan and clocking, section
 
 ``core_rst_n`` is asserted asynchronously and must stay low for at least
 160 ns, which is 12 core_clk and 8 hclk cycles, with both clocks running. A
-core reset during which ``scan_mode`` changes lasts at least 160 ns after the
-change. If it rises before edge r, the core registers leave reset at edge r + 1, and the
-input register first takes a word at edge r + 2 (the word driven after edge
-r + 1). During
-the reset the east outputs and ``xtrig_out`` are 0, and they stay 0 until that
-first word arrives 14 cycles later. The reset disarms the block and clears the
-state, counters, timers, latches and status. Configuration words and SRAM
-contents are kept, except a write in flight.
+core reset during which ``scan_mode`` changes lasts at least 160 ns after
+the change. If it rises before edge r, the core registers leave reset at
+edge r + 1, and the input register first takes a word at edge r + 2 (the
+word driven after edge r + 1). During the reset the east outputs and
+``xtrig_out`` are 0, and they stay 0 until that first word arrives 14 cycles
+later. The reset disarms the block and clears the state, counters, timers,
+latches and status. Configuration words and SRAM contents are kept, except a
+write in flight.
 
 7.2 AHB reset
 -------------
 
 ``hresetn`` is released synchronously to hclk and must stay low for at least
 160 ns (8 hclk cycles). From the first hclk edge at which it is low until it
-rises, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY. The slave accepts a transfer in the first cycle after it
-rises. The core keeps filtering.
+rises, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY. The slave accepts a
+transfer in the first cycle after it rises. The core keeps filtering.
 
 7.3 Resets and transfers
 ------------------------
@@ -399,9 +400,10 @@ hclk edges after ``core_rst_n`` rises, and sees it enter reset within the same
 bound after it falls. A transfer accepted after ``core_rst_n`` falls completes
 with ERROR and has no effect. A transfer accepted at one of the first five
 hclk edges after ``core_rst_n`` rises may complete with ERROR and no effect.
-One accepted later is performed. A transfer in flight when either reset is asserted may or
-may not have been performed, whatever its response, and is never performed in
-part. The resets may be asserted together or apart, in any order.
+One accepted later is performed. A transfer in flight when either reset is
+asserted may or may not have been performed, whatever its response, and is
+never performed in part. The resets may be asserted together or apart, in any
+order.
 
 8. Conflicts
 ============
@@ -516,6 +518,6 @@ change of its base.
 A group's 1,024 table entries keep their AHB addresses, one 8-bit entry per
 32-bit word. A read of an SRAM window takes one more core_clk cycle inside the
 transfer than in the other revisions, which stays inside the range of section
-6.1. Configuration
-and the tables are written only while disarmed, as in every revision.
+6.1. Configuration and the tables are written only while disarmed, as in every
+revision.
 
