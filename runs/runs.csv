@@ -61,3 +61,9 @@ r32_memory_derivative,41873c1 trial 2 (sequencer band 215.28 um),global route,,,
 r32_memory_derivative,41873c1 trial 3 (lane gates fixed before placement),global route,,,,2795,,
 r32_memory_derivative,41873c1 routed with free leaf diameter (not taken),sign-off (whole),,,0.075,0,0,
 r32_memory_derivative,4bd4af0 routed with leaf clusters of 100 um,sign-off (whole),0.704,0.000,0.051,0,0,392115
+r33_view_modes,2d89a0d rev A (layout of r25; views written again),sign-off (whole),1.108,0.000,0.115,0,0,438479
+r33_view_modes,2d89a0d rev B (layout of r27; views written again),sign-off (whole),0.625,0.000,0.085,0,0,473194
+r33_view_modes,2d89a0d rev A metal revision 1 (layout of r28),sign-off (whole),1.110,0.000,0.115,0,0,438479
+r33_view_modes,2d89a0d rev B metal revision 1 (layout of r28),sign-off (whole),0.625,0.000,0.085,0,0,473194
+r33_view_modes,2d89a0d compact derivative (layout of r30),sign-off (whole),0.557,0.000,0.135,0,0,377432
+r33_view_modes,2d89a0d memory derivative (layout of r32),sign-off (whole),0.704,0.000,0.051,0,0,392115
