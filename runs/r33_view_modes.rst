@@ -143,7 +143,7 @@ memory            r32         ``9cb63132...``    0          +0.051 ns  50.444 mW
 ================= =========== ================== ========== ========== ===========
 
 Every own check passed on every level: the clock check at ss and ff, the
-placed-design and floorplan checks, equivalence (``Verdict: EQUIVALENT``),
+placed-design and floorplan checks, equivalence (proven equivalent),
 the four-state run, the scan shift through four chains, the routed
 utilization, and the derivatives' and metal revisions' own checks (latch
 benches, macro model check and read-pin loads among them).
